@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the
+plan alone. A second review of the plan followed. Each row gives the failing case, its severity, the fix now in the
+specification and the bench run or flow run that covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A stall held the bank address but the bank kept reading. With shots A to D back to back and A filing three fill
+       shots, the held edge read D's code and C was clipped with D's outline.
+     - high
+     - On a held edge the banks do not read. Each bank's read enable comes from its own stall copy, so its output keeps
+       the outline of the shot in C.
+     - ``test=crossing``
+   * - R2
+     - A character's own shot leaves at its first F cycle while its later fill shots are still being filed. A strobe for
+       the east neighbour in that window ended the drain early and fill shots waited for the slot's next visit.
+     - high
+     - A drain sends exactly the fill shots of the shots accepted at or before its strobe, and ends only after the last
+       of them has been filed and read.
+     - ``test=progress``, issue pipeline model
+   * - R3
+     - Only a later drain can end a free-list stall. Forty seven-rectangle characters on one north edge filled all 64
+       blocks and the characters behind the stall reached the sequencer late or never.
+     - high
+     - The data preparation keeps the pending fill shots within 64 blocks. Beyond that the base design still stalls, and
+       a sticky status bit records every free-list stall.
+     - ``test=freelist``, message model
+   * - R4
+     - With fewer than seven lanes nothing stalled for the second clip cycle, so a crossing fifth rectangle was lost.
+     - medium
+     - A clip stall term holds O for one edge while the remaining rectangles are clipped, and F starts one edge later.
+     - ``test=outlines``
+   * - R5
+     - The mask sat in P, which the stall holds, so the same piece was filed in every cycle.
+     - low
+     - The mask belongs to the issue unit, loads when P advances and clears the picked bit when its write is made.
+     - ``test=crossing``, issue pipeline model
+   * - R6
+     - A 10-bit output dose could not hold a weighted 14-bit dose.
+     - low
+     - The output word keeps a 14-bit weighted dose, rounded and saturated. A character carries clip flags in place of
+       clip sizes.
+     - ``test=outlines``
+   * - R7
+     - After a reset of one domain the ring handshake replayed the last command or captured changing data.
+     - high
+     - Either reset holds both ends of the handshake through a synchronizer in each domain. A command in flight is
+       answered as lost or dropped and recorded in the status. Each reset lasts at least four ring periods.
+     - ``test=reset_main``, ``test=reset_ring``, ``test=reset_both``
+   * - R8
+     - Configuration writes ran only while disabled, so the write that clears the enable could never run.
+     - medium
+     - CONTROL writes and status reads run at any time. Other writes need the splitter disabled and idle and are
+       otherwise refused with a status flag.
+     - ``test=ring``
+   * - R9
+     - A cell area of 0.5 mm2 was too low for 5,200 scan flops and 25,000 other cells.
+     - medium
+     - The core is sized from the first synthesis at 53% utilization.
+     - first synthesis and floorplan run record
+   * - R10
+     - A loop reserve of 0.2 ns could not hold the ECO's counter update and compare.
+     - medium
+     - The base design keeps at least 0.5 ns of slack on the allocate signal and the stall terms.
+     - loop slack column of the run table
+   * - R11
+     - With the clipper in band 1 and its piece registers in band 2, 2,000 to 2,700 piece nets crossed the passage.
+     - medium
+     - The clip lanes sit in band 2 beside the issue units, so only the outline and the classification cross.
+     - congestion map of the passage in the first placement record
+   * - R12
+     - The SRAM figures were table minima. At 0.2 ns of clock slew the read takes 5.24 and 5.35 ns, and input hold
+       reaches 1.38 ns at the slow corner.
+     - low
+     - The SRAM clock lead is chosen between 0.5 and 1 ns from these figures, and the area allows a hold buffer on every
+       SRAM input.
+     - hold and setup report on the SRAM pins after the clock tree
+   * - S1
+     - Queue q is empty. A character with one fill shot for q is accepted at edge 0 and q is strobed at edge 1, before
+       the mask loads. The drain ended at once and the fill shot was exposed in the slot's next subfield.
+     - high
+     - Covered by the drain rule of R2, which counts the shots accepted before the strobe rather than the pieces in the
+       issue unit.
+     - ``test=progress``, issue pipeline model
+   * - S2
+     - Under the ECO rule, with 59 blocks held by other queues and 5 free, a crossing character waits for six blocks, the
+       drain of its own queue cannot end while it holds a piece for that queue, and both passes hang.
+     - high
+     - The ECO revision's data preparation rule is at most 58 blocks pending before each crossing character. The rule
+       is in the message model as an option. The ECO is not built yet.
+     - message model, ECO bench run (not built yet)
+   * - S3
+     - The stall did not hold the issue unit, so a piece picked with no free block was cleared without a write and lost.
+       Under the ECO the issue unit kept filing past the compare.
+     - high
+     - A mask bit is cleared only when its write is made, and nothing is written while the free list is empty. The ECO's
+       compare must also hold the first pick, the allocation and the character transfer (not built yet).
+     - ``test=freelist``, issue pipeline model
+   * - S4
+     - During a full-rate stream no stall term gave a drain access to the merger, so fill shots waited for a gap in the
+       input or a character was lost.
+     - medium
+     - The output buffer takes a drained fill shot and a character in one edge, fill shot first, and the room term holds
+       the pipeline before it overflows.
+     - ``test=drain_priority``
