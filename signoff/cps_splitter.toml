@@ -19,3 +19,14 @@ sdc = ["constraints/cps_splitter_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/cps_splitter_shift.sdc"]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]

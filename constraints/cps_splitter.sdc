@@ -1,0 +1,120 @@
+# The mode files set sdc_mode and read this file. Mode flow times the functional clocks with scan_en and
+# test_mode left free, so that the flow repairs shift and test paths too.
+if {![info exists sdc_mode] || $sdc_mode ni {func shift flow}} {
+    error "sdc_mode must be func, shift or flow"
+}
+
+# clocks
+if {$sdc_mode eq "shift"} {
+    set clk_period 40.0
+    set ring_period 40.0
+} else {
+    set clk_period 7.52
+    set ring_period 50.0
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# test controls
+if {$sdc_mode eq "func"} {
+    # Functional mode keeps scan off, so every flop captures its functional input.
+    set_case_analysis 0 [get_ports scan_en]
+    # Functional mode keeps the reset synchronizers in the reset paths.
+    set_case_analysis 0 [get_ports test_mode]
+} elseif {$sdc_mode eq "shift"} {
+    # Shift mode holds the scan enable high, so every chain shifts and every clock gate stays open.
+    set_case_analysis 1 [get_ports scan_en]
+    # Shift mode holds test_mode high, so both resets bypass their synchronizers and stay with the tester.
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.01 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set main [at_mean_arrival clk]
+set ring [at_mean_arrival clk_ring]
+
+# port budgets
+# In shift mode the tester drives and samples every port, so each one gets half the 40 ns period.
+if {$sdc_mode eq "shift"} {
+    set shot_budget [expr {$clk_period / 2}]
+    set pass_budget [expr {$clk_period / 2}]
+} else {
+    set shot_budget 3.4
+    set pass_budget 4.9
+}
+set test_budget [expr {$clk_period / 2}]
+set ring_budget [expr {$ring_period / 2}]
+
+# clk, shot input on the west edge
+set shot_inputs [get_ports {shot_valid shot_data[*]}]
+set_input_delay {*}$main -max $shot_budget $shot_inputs
+set_input_delay {*}$main -min 0.0 $shot_inputs
+set_output_delay {*}$main -max $shot_budget [get_ports shot_ready]
+set_output_delay {*}$main -min 0.0 [get_ports shot_ready]
+
+# clk, sequencer interface on the east edge
+set pass_inputs [get_ports {pass_a_ready pass_a_progress_* pass_b_ready pass_b_progress_*}]
+set pass_outputs [get_ports {pass_a_valid pass_a_data[*] pass_b_valid pass_b_data[*]}]
+set_input_delay {*}$main -max $pass_budget $pass_inputs
+set_input_delay {*}$main -min 0.0 $pass_inputs
+set_output_delay {*}$main -max $pass_budget $pass_outputs
+set_output_delay {*}$main -min 0.0 $pass_outputs
+
+# clk, test ports and the eight main scan chains on the south edge
+set main_test_inputs [get_ports {scan_en test_mode}]
+set main_scan_outputs {}
+foreach chain {0 1 2 3 4 5 6 7} {
+    set main_test_inputs [concat $main_test_inputs [get_ports "scan_in\[$chain\]"]]
+    set main_scan_outputs [concat $main_scan_outputs [get_ports "scan_out\[$chain\]"]]
+}
+set_input_delay {*}$main -max $test_budget $main_test_inputs
+set_input_delay {*}$main -min 0.0 $main_test_inputs
+set_output_delay {*}$main -max $test_budget $main_scan_outputs
+set_output_delay {*}$main -min 0.0 $main_scan_outputs
+
+# clk_ring, configuration ring on the south edge
+set_input_delay {*}$ring -max $ring_budget [get_ports {ring_in ring_load}]
+set_input_delay {*}$ring -min 0.0 [get_ports {ring_in ring_load}]
+set_output_delay {*}$ring -max $ring_budget [get_ports ring_out]
+set_output_delay {*}$ring -min 0.0 [get_ports ring_out]
+
+# clk_ring, the ring domain's scan chain on the south edge
+set_input_delay {*}$ring -max $ring_budget [get_ports {scan_in[8]}]
+set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[8]}]
+set_output_delay {*}$ring -max $ring_budget [get_ports {scan_out[8]}]
+set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[8]}]
+
+# crossings between clk and clk_ring
+# The clocks are asynchronous. A ring frame crosses as held data that the main end takes only after a synchronized
+# toggle, so main to ring paths are bounded to one main clock period instead of being timed.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_ring]
+# The answer returns to the main end the same way, with the same bound.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk]
+# Held data between asynchronous clocks has no hold relation, so the hold check is dropped (main to ring).
+set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_ring]
+# Held data between asynchronous clocks has no hold relation, so the hold check is dropped (ring to main).
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk]
+
+# asynchronous resets
+set_input_delay {*}$main 0.0 [get_ports rst_n]
+set_input_delay {*}$ring 0.0 [get_ports rst_ring_n]
+# rst_n is asserted asynchronously and released through synchronizers, so its paths are bounded to one main clock
+# period instead of being timed against a clock.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+# The release of rst_n is synchronized inside the design, so the pin itself has no removal check.
+set_false_path -hold -from [get_ports rst_n]
+# rst_ring_n is asserted asynchronously and released through synchronizers, with the same bound as rst_n.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_ring_n]
+# The release of rst_ring_n is synchronized inside the design, so the pin itself has no removal check.
+set_false_path -hold -from [get_ports rst_ring_n]

@@ -1,0 +1,72 @@
+export DESIGN_NAME = cps_splitter
+export PLATFORM = ihp-sg13g2
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_SCRIPTS = $(PROJECT_ROOT)/flow
+
+# design
+DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
+DESIGN_FILES = $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" \
+    $(DESIGN_JSON))
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(DESIGN_FILES))
+export SYNTH_HDL_FRONTEND = slang
+
+# constraints
+# The flow's mode file reads the shared constraints by a path from the project root, where the flow runs.
+export SDC_FILE = $(PROJECT_ROOT)/constraints/cps_splitter_flow.sdc
+export PROJECT_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 7520
+
+# kit SRAMs, read from the kit since the platform folder lacks the two-port macro
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+# The area script maps this kit for delay better than the speed script does. ABC's buffers are removed at the
+# floorplan, and the floorplan counts the area without them.
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+export CORE_UTILIZATION_TARGET = 53
+export CORE_ASPECT_RATIO_TARGET = 2.0
+export CORE_MARGIN = 17.5
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO = 8 8
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Scan flops are swapped in POST_FLOORPLAN_TCL, ahead of the power grid, and chains are stitched by placement
+# in POST_GLOBAL_PLACE_SKIP_IO_TCL.
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/connect.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect.tcl
+export TNS_END_PERCENT = 100
+
+# The clock tree hooks in with SKIP_CTS_REPAIR_TIMING = 1 and POST_CTS_TCL, which reads PROJECT_SDC again once
+# the tree is built.
+
+# fill without decaps, since decap cells break rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

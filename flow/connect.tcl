@@ -1,0 +1,2 @@
+# cells added since the power grid join the supply nets
+global_connect

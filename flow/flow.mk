@@ -1,0 +1,99 @@
+FLOW_WORK ?= build/flow
+FLOW_DESIGN_JSON ?= design.json
+FLOW_CORES ?= 6
+
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cps_splitter/base
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+FLOW_ORFS = env -u MAKEFLAGS -u MAKEOVERRIDES $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_JSON=$(abspath $(FLOW_DESIGN_JSON)) \
+    WORK_HOME=$(abspath $(FLOW_WORK)) NUM_CORES=$(FLOW_CORES)
+FLOW_RTL = $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" \
+    $(FLOW_DESIGN_JSON))
+
+# inputs of each stage, hashed by content
+FLOW_SYNTH_INPUTS = $(FLOW_DESIGN_JSON) $(FLOW_RTL) constraints/cps_splitter.sdc constraints/cps_splitter_flow.sdc \
+    flow/config.mk
+FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl flow/macros.tcl \
+    flow/pdn.tcl
+FLOW_GLOBAL_PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/connect.tcl
+FLOW_DETAIL_PLACE_INPUTS = flow/config.mk flow/place_repair.tcl flow/connect.tcl
+
+FLOW_SYNTH_STEPS = do-yosys-canonicalize do-yosys do-1_synth
+FLOW_FLOORPLAN_STEPS = do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
+    do-2_floorplan do-2_floorplan.sdc
+FLOW_GLOBAL_PLACE_STEPS = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+FLOW_DETAIL_PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# A stage runs again when the hash of its inputs, the tools and the previous stage's hash differs from the one
+# recorded after its last good run. Dates are not looked at.
+define flow_stage
+.PHONY: flow-$(1)
+flow-$(1): $(if $(2),flow-$(2))
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$$$( { $(if $(2),cat $(FLOW_STAMPS)/$(2).hash &&) sha256sum $(3) && yosys -V && openroad -version; } \
+	    | sha256sum | cut -d' ' -f1) || exit 1; \
+	if [ "$$$$hash" = "$$$$(cat $(FLOW_STAMPS)/$(1).hash 2>/dev/null)" ]; then \
+	    echo "flow: $(1) is up to date"; \
+	else \
+	    rm -f $(FLOW_STAMPS)/$(1).hash; \
+	    start=$$$$(date +%s); \
+	    $(FLOW_ORFS) $(4) || exit 1; \
+	    echo "flow: $(1) took $$$$(( $$$$(date +%s) - start )) s"; \
+	    echo $$$$hash > $(FLOW_STAMPS)/$(1).hash; \
+	fi
+endef
+
+$(eval $(call flow_stage,synth,,$(FLOW_SYNTH_INPUTS),$(FLOW_SYNTH_STEPS)))
+$(eval $(call flow_stage,floorplan,synth,$(FLOW_FLOORPLAN_INPUTS),$(FLOW_FLOORPLAN_STEPS)))
+$(eval $(call flow_stage,global-place,floorplan,$(FLOW_GLOBAL_PLACE_INPUTS),$(FLOW_GLOBAL_PLACE_STEPS)))
+$(eval $(call flow_stage,detail-place,global-place,$(FLOW_DETAIL_PLACE_INPUTS),$(FLOW_DETAIL_PLACE_STEPS)))
+
+# checks on the placed design, run in the flow's environment so that they see its settings
+FLOW_FLOORPLAN_ODB = $(abspath $(FLOW_RESULTS)/2_floorplan.odb)
+
+.PHONY: flow-ci
+flow-ci: flow-global-place
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
+	    CHECK_ODB=$(abspath $(FLOW_RESULTS)/3_3_place_gp.odb)
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	    FLOORPLAN_ODB=$(FLOW_FLOORPLAN_ODB) CHECK_ODB=$(abspath $(FLOW_RESULTS)/3_3_place_gp.odb)
+
+.PHONY: flow-place
+flow-place: flow-ci flow-detail-place
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_detail \
+	    CHECK_ODB=$(abspath $(FLOW_RESULTS)/3_5_place_dp.odb) CHECK_LEGAL=1
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_detail \
+	    FLOORPLAN_ODB=$(FLOW_FLOORPLAN_ODB) CHECK_ODB=$(abspath $(FLOW_RESULTS)/3_5_place_dp.odb)
+
+# Bad inputs in tests/cases that the checks must reject: a damaged copy of the placed database for each
+# layout case, and constraints that name a missing port or leave an output without a budget.
+FLOW_CASES = $(abspath $(FLOW_WORK))/cases
+FLOW_FLOORPLAN_CASES = orientation pin_side halo routing_layer
+FLOW_PLACED_CASES = macro_overlap floating_supply unmatched_constraint missing_clock
+
+.PHONY: flow-cases
+flow-cases: flow-global-place
+	@mkdir -p $(FLOW_CASES)
+	@for case in $(FLOW_FLOORPLAN_CASES) $(FLOW_PLACED_CASES); do \
+	    odb=$(abspath $(FLOW_RESULTS)/3_3_place_gp.odb); sdc=$(CURDIR)/constraints/cps_splitter_flow.sdc; \
+	    if [ -f tests/cases/floorplan_$$case.tcl ]; then \
+	        CASE_SOURCE_ODB=$$odb CASE_ODB=$(FLOW_CASES)/$$case.odb openroad -no_splash -exit \
+	            tests/cases/floorplan_$$case.tcl > $(FLOW_CASES)/$$case.damage.log 2>&1 || exit 1; \
+	        odb=$(FLOW_CASES)/$$case.odb; \
+	    else \
+	        sdc=$(CURDIR)/tests/cases/floorplan_$$case.sdc; \
+	    fi; \
+	    case " $(FLOW_FLOORPLAN_CASES) " in \
+	        *" $$case "*) script=scripts/check_floorplan.tcl;; \
+	        *) script=flow/check_placed.tcl;; \
+	    esac; \
+	    if $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/$$script RUN_LOG_NAME_STEM=case_$$case CHECK_ODB=$$odb \
+	        FLOORPLAN_ODB=$(FLOW_FLOORPLAN_ODB) PROJECT_SDC=$$sdc > $(FLOW_CASES)/$$case.log 2>&1; then \
+	        echo "flow-cases: $$case passed $$script, which must reject it"; exit 1; \
+	    fi; \
+	    if ! grep -q '^FAIL' $(FLOW_CASES)/$$case.log; then \
+	        echo "flow-cases: $$case stopped $$script without a finding, see $(FLOW_CASES)/$$case.log"; exit 1; \
+	    fi; \
+	    echo "flow-cases: $$case rejected by $$script"; \
+	    grep '^FAIL' $(FLOW_CASES)/$$case.log | head -3 | sed 's/^/    /'; \
+	done
