@@ -337,8 +337,8 @@ the segment is not busy, the segment shifts by one bit toward its most significa
 
 At a ring edge at which ``ring_load`` is high, the segment takes its content as a command frame and becomes busy. It does
 not shift while busy. The command crosses into the main domain, is executed there, and the answer frame is loaded into
-the segment at the fifth ring edge after the ``ring_load`` edge at the latest, which ends the busy state. The ring
-master waits six ring cycles after ``ring_load`` and then shifts the answer out while it shifts the next frame in.
+the segment at the fifth ring edge after the ``ring_load`` edge, which ends the busy state. The ring master waits six
+ring cycles after ``ring_load`` and then shifts the answer out while it shifts the next frame in.
 
 .. list-table:: Command frame
    :header-rows: 1
@@ -364,7 +364,8 @@ master waits six ring cycles after ``ring_load`` and then shifts the answer out 
    * - 31:0
      - the register's value after the operation when done, otherwise 0
 
-A frame with operation 0 or 3 is answered with outcome 0 and changes nothing.
+A frame with operation 0 or 3 is answered in the ring domain with outcome 0 and changes nothing, also while the main
+domain is in reset.
 
 Registers
 ---------
@@ -392,7 +393,7 @@ Registers
      - GEOMETRY
      - read at any time, write while disabled and idle
      - 10
-     - bits 3:0 ``sf_log2``, 10, 11 or 12
+     - bits 3:0 ``sf_log2``, 10, 11 or 12, bits 31:4 ignored
    * - 0x0003
      - WEIGHT
      - read at any time, write while disabled and idle
@@ -410,7 +411,7 @@ Registers
      - the 32-bit outline item
 
 Unused register bits read 0 and ignore writes. A command is refused, with STATUS bit 3 set, when it accesses an address
-that is not in the table, writes a GEOMETRY value other than 10, 11 or 12, or needs the splitter disabled and idle while
+that is not in the table, writes a GEOMETRY value whose bits 3:0 are not 10, 11 or 12, or needs the splitter disabled and idle while
 it is not. The splitter is idle when no shot is in the pipeline, every issue unit, merger and output buffer is empty,
 every boundary queue is empty and no strobe is outstanding. Clearing the enable stops the intake at once. Shots already
 accepted finish, and drains go on, so the splitter becomes idle once the sequencer has drained every queue.
@@ -429,10 +430,13 @@ low for at least four ring periods (200 ns), which covers both synchronizers and
 heads and tails, the mergers and their strobes, and the CONTROL, STATUS, GEOMETRY, WEIGHT and FILL_FACTOR registers. Words
 in flight and pending fill shots are lost. The outline store keeps its content. ``shot_ready`` and ``pass_x_valid`` are
 low from the assertion until the enable is written again, and progress strobes are ignored during the reset. A ring
-command in flight, or one loaded while the main domain is in reset, is answered with outcome 3 and is not executed.
+command in flight, or one loaded while the main domain is in reset, is answered with outcome 3. Such a command is not
+executed, unless the main domain had executed it just before the reset. The reset clears every register that it could
+have written, so only an OUTLINE write can outlive the reset in this way.
 
 ``rst_ring_n`` alone clears the ring segment (``ring_out`` low) and the ring end of the handshake. The main domain goes on
-with traffic and keeps its registers, and STATUS bit 4 is set. A command whose execution had not started in the main
+with traffic and keeps its registers, and STATUS bit 4 is set. When both resets are asserted together, STATUS bit 4 can
+read either value afterwards, depending on which release the main domain sees last. A command whose execution had not started in the main
 domain is dropped, and one that had started completes, but its answer is lost.
 
 Both ends of the handshake are held in reset by either reset, each through a synchronizer of its own domain, so that

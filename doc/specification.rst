@@ -118,8 +118,8 @@ in each merger. The held registers therefore see a register output. The next-sta
      - each merger
      - C + V + A is 7 or more, with C, V and A as below
    * - clip
-     - clipper, only with fewer than seven lanes
-     - the outline in O has more rectangles than lanes and its first clip cycle is under way
+     - outline store, only with fewer than seven lanes
+     - registered beside bank 0 from the rectangle count at the bank output, see below
 
 On a held edge the outline banks do not read (A_REN low from each bank's own stall copy), so their outputs keep the
 outline of the shot in C. The mask is not held. It clears its picked bit in every cycle in which the write is made,
@@ -176,8 +176,19 @@ the clipper gives:
      - the piece valid bits that P takes at the coming edge, zero when O holds no shot for this pass (combinational)
 
 ``stall_next`` is the OR of the terms, formed in ``cps_splitter``. Every unit that holds registers registers its own copy
-of it (reset low). P and the mask load at an edge where that copy is low. ``shot_accepted`` is the intake handshake, and
-each merger counts the accepted shots of its pass for the drain rule below.
+of it (reset low), marked to be kept so that synthesis does not merge the copies. P and the mask load at an edge where
+that copy is low. ``shot_accepted`` is the intake handshake of a shot with the pass enabled, registered by the intake, so
+it is a pulse in the cycle after the accepting edge. Each merger counts these for the drain rule below.
+
+The intake also finds each pass's distance from the shot's origin to the east and north boundaries, saturated at 511, so
+the clip lanes decide each piece with nine-bit sums.
+
+With fewer than seven lanes, an outline of more rectangles than lanes takes a second clip cycle. The rectangle count is
+known only at the bank output, too late for ``stall_next``, so a register beside bank 0 (``clip_hold``) takes it from
+the bank output and holds I, C, O and the bank reads at the next edge. P then takes a bubble (``p_valid`` low and
+``load_pieces`` zero) while the first rectangles' pieces are kept, and loads one edge later. Every shot behind such an
+outline is delayed by one edge, so up to three long outlines in a row delay a shot by three edges, beyond the latency
+limit. ``CLIP_LANES`` is 7 for that reason (see the run record of the first synthesis).
 
 Boundary queues and drains
 --------------------------

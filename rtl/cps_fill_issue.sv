@@ -126,6 +126,7 @@ module cps_fill_issue
   logic stall;
   logic fresh;
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stall <= 1'b0;

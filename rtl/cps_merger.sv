@@ -72,6 +72,7 @@ module cps_merger
   // stall copy
   logic stall;
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stall <= 1'b0;
