@@ -32,8 +32,9 @@ specification and the bench run or flow run that covers it. Bench runs are named
      - Only a later drain can end a free-list stall. Forty seven-rectangle characters on one north edge filled all 64
        blocks and the characters behind the stall reached the sequencer late or never.
      - high
-     - The data preparation keeps the pending fill shots within 64 blocks. Beyond that the base design still stalls, and
-       a sticky status bit records every free-list stall.
+     - The data preparation keeps the pending fill shots within 63 blocks, counted per queue as the Interface's block
+       rule counts them (the message model showed that whole blocks and 64 are not enough). Beyond that the base design
+       still stalls, and a sticky status bit records every free-list stall.
      - ``test=freelist``, message model
    * - R4
      - With fewer than seven lanes nothing stalled for the second clip cycle, so a crossing fifth rectangle was lost.
@@ -96,9 +97,10 @@ specification and the bench run or flow run that covers it. Bench runs are named
      - Under the ECO rule, with 59 blocks held by other queues and 5 free, a crossing character waits for six blocks, the
        drain of its own queue cannot end while it holds a piece for that queue, and both passes hang.
      - high
-     - The ECO revision's data preparation rule is at most 58 blocks pending before each crossing character. The rule
-       is in the message model as an option. The ECO is not built yet.
-     - message model, ECO bench run (not built yet)
+     - The ECO revision's data preparation rule is that the fill shots pending from earlier shots fit in 58 blocks,
+       counted as the Interface's block rule counts them, when each crossing character is accepted. Counted in whole
+       blocks, the rule still hangs. Both are in the issue pipeline model. The ECO is not built yet.
+     - issue pipeline model (waiting rule), ECO bench run (not built yet)
    * - S3
      - The stall did not hold the issue unit, so a piece picked with no free block was cleared without a write and lost.
        Under the ECO the issue unit kept filing past the compare.

@@ -289,9 +289,11 @@ The data preparation must keep to these rules, which the design relies on and do
 * no two pending subfields of one pass share a slot, where a subfield is pending from the acceptance of its first shot
   until its strobe;
 * every shot that files into a subfield is accepted no later than that subfield's strobe;
-* the fill shots of one pass that have been filed and not yet sent fit in 64 blocks of four, counted per queue in
-  whole blocks from the block of its oldest entry. A fill shot counts from the acceptance of its shot, whether or not
-  its strobe has been sent, because a drain waits for every shot that its strobe counted.
+* the fill shots of one pass that are pending fit in 63 blocks, where a queue with n pending fill shots counts as
+  (n + 6) div 4 blocks. A fill shot is pending from the acceptance of its shot until it is sent, whether or not its
+  strobe has been sent, because a drain waits for every shot that its strobe counted. The count allows for a queue
+  whose oldest entry sits in the last slot of a block that an earlier drain has partly read, and the 64th block is
+  kept because nothing is filed while the free list is empty.
 
 Throughput and latency
 ----------------------
@@ -314,8 +316,10 @@ pipeline is held when any of these holds at the next edge:
 
 While a pass's free list is empty, its issue unit files nothing, and the status register records the stall. The sticky
 bit is set in every cycle in which that pass's issue unit holds a fill shot and has no free block. With the data
-preparation's rules kept, the next drain frees blocks and the stall ends. Without them, the pipeline can wait for a strobe
-that the sequencer will send only after shots that are held behind the stall.
+preparation's rules kept, the free list never runs empty. Without them, the pipeline can hang in two ways. It can wait
+for a strobe that the sequencer sends only after shots that are held behind the stall, and with every strobe sent, the
+active drain can wait for the stalled shot while the blocks belong to drains behind it. Only ``rst_n`` ends such a
+hang.
 
 A block returns to the free list after the drain has read its last fill shot, including a partly filled block at the end
 of a queue. A drain reads only fill shots whose write has completed, so the filing of a fill shot and its drain never
