@@ -30,13 +30,56 @@ module cps_clip_lane
 
   // The gap is the distance from the origin to the boundary, saturated at
   // 511. A part lies past the boundary when x0 (or x0 + w) plus the
-  // complement of the gap carries into bit 9, one adder deep.
+  // complement of the gap carries into bit 9. These carries feed the stall
+  // loop, so they are built as a carry-save layer and a parallel prefix
+  // rather than left to an adder that synthesis maps as a ripple chain.
+  function automatic logic carry_out(logic [SIZE_WIDTH:0] generate_bits, logic [SIZE_WIDTH:0] propagate_bits,
+                                     logic carry_in);
+    logic [SIZE_WIDTH:0] group_generate;
+    logic [SIZE_WIDTH:0] group_propagate;
+    logic [SIZE_WIDTH:0] next_generate;
+    logic [SIZE_WIDTH:0] next_propagate;
+    group_generate = generate_bits;
+    group_propagate = propagate_bits;
+    for (int span = 1; span <= SIZE_WIDTH; span = span * 2) begin
+      next_generate = group_generate;
+      next_propagate = group_propagate;
+      for (int bit_index = span; bit_index <= SIZE_WIDTH; bit_index++) begin
+        next_generate[bit_index] = group_generate[bit_index] || (group_propagate[bit_index] && group_generate[bit_index - span]);
+        next_propagate[bit_index] = group_propagate[bit_index] && group_propagate[bit_index - span];
+      end
+      group_generate = next_generate;
+      group_propagate = next_propagate;
+    end
+    return group_generate[SIZE_WIDTH] || (group_propagate[SIZE_WIDTH] && carry_in);
+  endfunction
+
+  // offset at or past the gap
+  function automatic logic reaches(logic [SIZE_WIDTH-1:0] offset, logic [SIZE_WIDTH:0] gap);
+    logic [SIZE_WIDTH:0] operand;
+    operand = {1'b0, offset};
+    return carry_out(operand & ~gap, operand | ~gap, 1'b1);
+  endfunction
+
+  // offset plus size beyond the gap
+  function automatic logic passes(logic [SIZE_WIDTH-1:0] offset, logic [SIZE_WIDTH-1:0] size, logic [SIZE_WIDTH:0] gap);
+    logic [SIZE_WIDTH:0] first;
+    logic [SIZE_WIDTH:0] second;
+    logic [SIZE_WIDTH:0] third;
+    logic [SIZE_WIDTH:0] sum;
+    logic [SIZE_WIDTH+1:0] carry;
+    logic [SIZE_WIDTH:0] shifted;
+    first = {1'b0, offset};
+    second = {1'b0, size};
+    third = ~gap;
+    sum = first ^ second ^ third;
+    carry = {(first & second) | (first & third) | (second & third), 1'b0};
+    shifted = carry[SIZE_WIDTH:0];
+    return carry[SIZE_WIDTH+1] || carry_out(sum & shifted, sum | shifted, 1'b0);
+  endfunction
+
   logic [SIZE_WIDTH:0] extent_x;
   logic [SIZE_WIDTH:0] extent_y;
-  logic [SIZE_WIDTH+1:0] start_reach_x;
-  logic [SIZE_WIDTH+1:0] start_reach_y;
-  logic [SIZE_WIDTH+1:0] end_reach_x;
-  logic [SIZE_WIDTH+1:0] end_reach_y;
   logic start_beyond_x;
   logic start_beyond_y;
   logic home_part_x;
@@ -46,16 +89,12 @@ module cps_clip_lane
 
   assign extent_x = {1'b0, offset_x} + {1'b0, width};
   assign extent_y = {1'b0, offset_y} + {1'b0, height};
-  assign start_reach_x = {2'b00, offset_x} + {1'b0, ~gap_x} + 10'd1;
-  assign start_reach_y = {2'b00, offset_y} + {1'b0, ~gap_y} + 10'd1;
-  assign end_reach_x = {2'b00, offset_x} + {2'b00, width} + {1'b0, ~gap_x};
-  assign end_reach_y = {2'b00, offset_y} + {2'b00, height} + {1'b0, ~gap_y};
-  assign start_beyond_x = start_reach_x[SIZE_WIDTH+1];
-  assign start_beyond_y = start_reach_y[SIZE_WIDTH+1];
+  assign start_beyond_x = reaches(offset_x, gap_x);
+  assign start_beyond_y = reaches(offset_y, gap_y);
   assign home_part_x = (width != '0) && !start_beyond_x;
   assign home_part_y = (height != '0) && !start_beyond_y;
-  assign far_part_x = (width != '0) && end_reach_x[SIZE_WIDTH+1];
-  assign far_part_y = (height != '0) && end_reach_y[SIZE_WIDTH+1];
+  assign far_part_x = (width != '0) && passes(offset_x, width, gap_x);
+  assign far_part_y = (height != '0) && passes(offset_y, height, gap_y);
 
   assign valid[DIRECTION_EAST] = used && far_part_x && home_part_y;
   assign valid[DIRECTION_NORTH] = used && home_part_x && far_part_y;
@@ -83,8 +122,6 @@ module cps_clip_lane
 
   logic unused_high;
 
-  assign unused_high = ^{past_x[SIZE_WIDTH], past_y[SIZE_WIDTH], before_x[SIZE_WIDTH], before_y[SIZE_WIDTH],
-                         start_reach_x[SIZE_WIDTH:0], start_reach_y[SIZE_WIDTH:0], end_reach_x[SIZE_WIDTH:0],
-                         end_reach_y[SIZE_WIDTH:0]};
+  assign unused_high = ^{past_x[SIZE_WIDTH], past_y[SIZE_WIDTH], before_x[SIZE_WIDTH], before_y[SIZE_WIDTH]};
 
 endmodule
