@@ -25,12 +25,14 @@
   "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
   "bench": {
     "top": "cps_splitter_tb",
-    "files": ["model/cps_model.sv", "tb/cps_splitter_tb.sv"],
+    "files": ["model/cps_model.sv", "tb/cps_splitter_bench.sv", "tb/cps_splitter_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=crossing", "+test=outlines +clip_lanes=7", "+test=dose",
+                 "+test=backpressure", "+test=drain_priority", "+test=progress", "+test=freelist", "+test=ring",
+                 "+test=reset_main", "+test=reset_ring", "+test=reset_both"]
   },
   "spec": "doc/specification.rst",
   "model": "model/cps_model.sv",
