@@ -51,7 +51,7 @@ specification and the bench run or flow run that covers it. Bench runs are named
      - low
      - The output word keeps a 14-bit weighted dose, rounded and saturated. A character carries clip flags in place of
        clip sizes.
-     - ``test=outlines``
+     - ``test=dose``
    * - R7
      - After a reset of one domain the ring handshake replayed the last command or captured changing data.
      - high

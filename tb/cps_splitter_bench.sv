@@ -668,7 +668,7 @@ package cps_splitter_bench;
         if (eligible) begin
           latency_count++;
           if (latency != 6)
-            fail($sformatf("pass %s character of shot %0d accepted at edge %0d, first offered after edge %0d: latency %0d",
+            fail($sformatf("pass %s character of shot %0d taken at edge %0d, first offered after edge %0d: latency %0d",
                            pass_name(pass), info.tag, a, first_offer_edge[pass] - 1, latency));
           if (info.non_crossing && latency > latency_max)
             latency_max = int'(latency);
