@@ -86,16 +86,6 @@ module cps_fill_issue
     return two[0];
   endfunction
 
-  // bits below each position, as a log-depth prefix
-  function automatic logic [BLOCKS-1:0] bits_below(logic [BLOCKS-2:0] lower);
-    logic [BLOCKS-1:0] below;
-    below = {lower, 1'b0};
-    for (int span = 1; span < BLOCKS; span = span * 2) begin
-      below = below | (below << span);
-    end
-    return below;
-  endfunction
-
   // lowest set bit of a piece mask
   function automatic logic [PIECES-1:0] lowest_piece(logic [PIECES-1:0] bits);
     logic [PIECES-1:0] below;
@@ -106,20 +96,46 @@ module cps_fill_issue
     return bits & ~below;
   endfunction
 
-  // lowest set block of a map, with whether any and more than one are set
-  function automatic logic [BLOCK_WIDTH+1:0] lowest_free(logic [BLOCKS-1:0] map);
-    logic [BLOCKS-1:0] below;
-    logic [BLOCKS-1:0] lowest;
-    logic [BLOCK_WIDTH-1:0] index;
-    below = bits_below(map[BLOCKS-2:0]);
-    lowest = map & ~below;
-    index = '0;
-    for (int block = 0; block < BLOCKS; block++) begin
-      if (lowest[block]) begin
-        index = index | BLOCK_WIDTH'(block);
+  // number of set bits of a block map is two or more, as a balanced tree
+  function automatic logic several_blocks(logic [BLOCKS-1:0] bits);
+    logic [BLOCKS-1:0] any;
+    logic [BLOCKS-1:0] two;
+    any = bits;
+    two = '0;
+    for (int width = BLOCKS / 2; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        two[i] = two[2 * i] || two[2 * i + 1] || (any[2 * i] && any[2 * i + 1]);
+        any[i] = any[2 * i] || any[2 * i + 1];
       end
     end
-    return {map != '0, (map & below) == '0, index};
+    return two[0];
+  endfunction
+
+  // index of the lowest set bit of eight
+  function automatic logic [2:0] lowest_of_eight(logic [7:0] bits);
+    logic [2:0] index;
+    index = 3'd0;
+    for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+      if (bits[bit_index]) begin
+        index = 3'(bit_index);
+      end
+    end
+    return index;
+  endfunction
+
+  // Lowest set block of a map, with whether any and more than one are set.
+  // The search runs in groups of eight, since a flat 64-bit priority chain
+  // is mapped as a ripple and sits in the allocation loop.
+  function automatic logic [BLOCK_WIDTH+1:0] lowest_free(logic [BLOCKS-1:0] map);
+    logic [7:0] group_any;
+    logic [2:0] group;
+    logic [7:0] group_bits;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = map[8 * g +: 8] != '0;
+    end
+    group = lowest_of_eight(group_any);
+    group_bits = map[8 * group +: 8];
+    return {map != '0, !several_blocks(map), group, lowest_of_eight(group_bits)};
   endfunction
 
   // stall copy
@@ -379,7 +395,10 @@ module cps_fill_issue
   logic [BLOCKS-1:0] returned;
   logic [BLOCKS-1:0] kept;
   logic [BLOCKS-1:0] kept_allocated;
+  // kept apart so that synthesis does not share one search behind the allocate mux
+  (* keep *)
   logic [BLOCK_WIDTH+1:0] summary;
+  (* keep *)
   logic [BLOCK_WIDTH+1:0] summary_allocated;
 
   assign returned = return_valid ? (BLOCKS'(1) << return_block) : '0;

@@ -1,2 +1,6 @@
 run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,loop_slack_ns,record
 01,d5cd9f9,synthesis,,,,,,573592,,01_first_synthesis.rst
+02,d5cd9f9,detailed placement,-0.14,-0.58,,0,,625816,,02_first_placement.rst
+03,d5cd9f9,routed and signed off,-1.683,-63.33,-0.122,0,0,844242,0.005 (clock tree),03_first_route.rst
+04,6ee327a,clock tree,,,,,,,0.017,03_first_route.rst
+05,6ee327a+,clock tree (ABC speed script),-1.097,-6.09,,,,,0.001,05_abc_speed_script.rst

@@ -6,7 +6,7 @@ read_db $::env(LOOP_ODB)
 read_sdc $::env(LOOP_SDC)
 if {[info exists ::env(LOOP_SPEF)]} {
     read_spef $::env(LOOP_SPEF)
-} else {
+} elseif {![info exists ::env(LOOP_NO_WIRES)]} {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     estimate_parasitics -placement
 }

@@ -2,9 +2,9 @@ include = "signoff/cps_splitter.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/cps_splitter/results/1_synth.v"
-odb = "build/cps_splitter/results/6_final.odb"
-gds = "build/cps_splitter/results/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/cps_splitter/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/cps_splitter/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/cps_splitter/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -30,3 +30,15 @@ name = "*"
 modes = ["shift"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches nine chains after the first placement, replacing the RTL's low scan_out ties"
