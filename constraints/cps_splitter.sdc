@@ -34,6 +34,10 @@ if {$sdc_mode eq "func"} {
     set_case_analysis 1 [get_ports scan_en]
     # Shift mode holds test_mode high, so both resets bypass their synchronizers and stay with the tester.
     set_case_analysis 1 [get_ports test_mode]
+} else {
+    # scan_en and test_mode are static in func and shift mode alike, so their own paths, which only this mode sees,
+    # are not timed. What they select stays timed: shift paths from each flop and the reset bypass from the ports.
+    set_false_path -from [get_ports {scan_en test_mode}]
 }
 
 # drivers and loads

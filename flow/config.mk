@@ -52,8 +52,9 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# Scan flops are swapped in POST_FLOORPLAN_TCL, ahead of the power grid, and chains are stitched by placement
-# in POST_GLOBAL_PLACE_SKIP_IO_TCL.
+# scan: flops swapped ahead of the power grid, chains stitched by the first placement
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_chains.tcl
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
@@ -65,8 +66,26 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect.tcl
 export TNS_END_PERCENT = 100
 
-# The clock tree hooks in with SKIP_CTS_REPAIR_TIMING = 1 and POST_CTS_TCL, which reads PROJECT_SDC again once
-# the tree is built.
+# clock tree
+# The tree starts at a root buffer in the hub, the SRAM clock pins get a branch of their own after it, and timing
+# is repaired in POST_CTS_TCL once the constraints are read again against the built tree. The kit's fanout limit of
+# 8 binds the clock nets too.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_hub.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_BUF_DISTANCE = 200
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+# Global route repairs again, since nets that cross a macro row outside the hub detour through it and only the
+# routed estimate sees that. Sign-off reads the slow corner at 1.12 times the nominal capacitance, hence the margins.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # fill without decaps, since decap cells break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

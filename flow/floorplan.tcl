@@ -1,8 +1,10 @@
 # The core is sized from the synthesized netlist at the target utilization and a 2:1 rectangle. Cells count
 # without the ABC buffers that the floorplan removes, and a tie cell counts once for each pin that it drives,
-# since the floorplan gives every tied pin a tie cell of its own. Macros count in full.
+# since the floorplan gives every tied pin a tie cell of its own. Flops count at the area of their scan twins,
+# which replace them right after the floorplan (scan_replace.tcl). Macros count in full.
 
 set block [ord::get_db_block]
+set db [ord::get_db]
 set cell_area 0.0
 set macro_area 0.0
 set buffer_area 0.0
@@ -18,6 +20,10 @@ foreach inst [$block getInsts] {
     if {$::env(REMOVE_ABC_BUFFERS) && $lib_cell ne "" && [get_property [lindex $lib_cell 0] is_buffer]} {
         set buffer_area [expr {$buffer_area + $area}]
         continue
+    }
+    set scan_master [$db findMaster [regsub {^sg13g2_df} [$master getName] sg13g2_sdf]]
+    if {$scan_master ne "NULL" && $scan_master ne $master} {
+        set area [expr {[ord::dbu_to_microns [$scan_master getWidth]] * [ord::dbu_to_microns [$scan_master getHeight]]}]
     }
     if {[$master getName] in $tie_cells} {
         foreach iterm [$inst getITerms] {

@@ -1,6 +1,6 @@
 FLOW_WORK ?= build/flow
 FLOW_DESIGN_JSON ?= design.json
-FLOW_CORES ?= 6
+FLOW_CORES ?= 8
 
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cps_splitter/base
 FLOW_STAMPS = $(FLOW_WORK)/stamps
@@ -11,18 +11,26 @@ FLOW_RTL = $(shell python3 -c "import json, sys; print(' '.join(json.load(open(s
     $(FLOW_DESIGN_JSON))
 
 # inputs of each stage, hashed by content
-FLOW_SYNTH_INPUTS = $(FLOW_DESIGN_JSON) $(FLOW_RTL) constraints/cps_splitter.sdc constraints/cps_splitter_flow.sdc \
-    flow/config.mk
-FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl flow/macros.tcl \
-    flow/pdn.tcl
-FLOW_GLOBAL_PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/connect.tcl
+FLOW_SYNTH_INPUTS = $(FLOW_STAMPS)/design_keys.json $(FLOW_RTL) constraints/cps_splitter.sdc \
+    constraints/cps_splitter_flow.sdc flow/config.mk
+FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl flow/tracks.tcl flow/fastroute.tcl \
+    flow/macros.tcl flow/pdn.tcl
+FLOW_GLOBAL_PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/scan_chains.tcl flow/connect.tcl
 FLOW_DETAIL_PLACE_INPUTS = flow/config.mk flow/place_repair.tcl flow/connect.tcl
+FLOW_CTS_INPUTS = flow/config.mk flow/clock_hub.tcl flow/clock_sram.tcl flow/post_cts.tcl
+FLOW_GLOBAL_ROUTE_INPUTS = flow/config.mk flow/route_layers.tcl
+FLOW_DETAIL_ROUTE_INPUTS = flow/config.mk
+FLOW_FINAL_INPUTS = flow/config.mk
 
 FLOW_SYNTH_STEPS = do-yosys-canonicalize do-yosys do-1_synth
 FLOW_FLOORPLAN_STEPS = do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
     do-2_floorplan do-2_floorplan.sdc
 FLOW_GLOBAL_PLACE_STEPS = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 FLOW_DETAIL_PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+FLOW_CTS_STEPS = do-4_1_cts do-4_cts
+FLOW_GLOBAL_ROUTE_STEPS = do-5_1_grt
+FLOW_DETAIL_ROUTE_STEPS = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+FLOW_FINAL_STEPS = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # A stage runs again when the hash of its inputs, the tools and the previous stage's hash differs from the one
 # recorded after its last good run. Dates are not looked at.
@@ -44,9 +52,22 @@ flow-$(1): $(if $(2),flow-$(2))
 endef
 
 $(eval $(call flow_stage,synth,,$(FLOW_SYNTH_INPUTS),$(FLOW_SYNTH_STEPS)))
+
+# Synthesis reads only these keys of the design file, so changes to the bench leave the flow alone.
+.PHONY: flow-design-keys
+flow-synth: flow-design-keys
+flow-design-keys:
+	@mkdir -p $(FLOW_STAMPS)
+	@python3 -c "import json, sys; design = json.load(open(sys.argv[1])); \
+	    json.dump({key: design.get(key) for key in ('top', 'files', 'inc', 'defines', 'macros', 'platform')}, \
+	    sys.stdout, indent=1)" $(FLOW_DESIGN_JSON) > $(FLOW_STAMPS)/design_keys.json
 $(eval $(call flow_stage,floorplan,synth,$(FLOW_FLOORPLAN_INPUTS),$(FLOW_FLOORPLAN_STEPS)))
 $(eval $(call flow_stage,global-place,floorplan,$(FLOW_GLOBAL_PLACE_INPUTS),$(FLOW_GLOBAL_PLACE_STEPS)))
 $(eval $(call flow_stage,detail-place,global-place,$(FLOW_DETAIL_PLACE_INPUTS),$(FLOW_DETAIL_PLACE_STEPS)))
+$(eval $(call flow_stage,cts,detail-place,$(FLOW_CTS_INPUTS),$(FLOW_CTS_STEPS)))
+$(eval $(call flow_stage,global-route,cts,$(FLOW_GLOBAL_ROUTE_INPUTS),$(FLOW_GLOBAL_ROUTE_STEPS)))
+$(eval $(call flow_stage,detail-route,global-route,$(FLOW_DETAIL_ROUTE_INPUTS),$(FLOW_DETAIL_ROUTE_STEPS)))
+$(eval $(call flow_stage,final,detail-route,$(FLOW_FINAL_INPUTS),$(FLOW_FINAL_STEPS)))
 
 # checks on the placed design, run in the flow's environment so that they see its settings
 FLOW_FLOORPLAN_ODB = $(abspath $(FLOW_RESULTS)/2_floorplan.odb)
@@ -57,6 +78,8 @@ flow-ci: flow-global-place
 	    CHECK_ODB=$(abspath $(FLOW_RESULTS)/3_3_place_gp.odb)
 	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	    FLOORPLAN_ODB=$(FLOW_FLOORPLAN_ODB) CHECK_ODB=$(abspath $(FLOW_RESULTS)/3_3_place_gp.odb)
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_scan.tcl RUN_LOG_NAME_STEM=check_scan \
+	    CHECK_ODB=$(abspath $(FLOW_RESULTS)/3_3_place_gp.odb)
 
 .PHONY: flow-place
 flow-place: flow-ci flow-detail-place
@@ -64,6 +87,8 @@ flow-place: flow-ci flow-detail-place
 	    CHECK_ODB=$(abspath $(FLOW_RESULTS)/3_5_place_dp.odb) CHECK_LEGAL=1
 	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_detail \
 	    FLOORPLAN_ODB=$(FLOW_FLOORPLAN_ODB) CHECK_ODB=$(abspath $(FLOW_RESULTS)/3_5_place_dp.odb)
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_scan.tcl RUN_LOG_NAME_STEM=check_scan_detail \
+	    CHECK_ODB=$(abspath $(FLOW_RESULTS)/3_5_place_dp.odb)
 
 # Bad inputs in tests/cases that the checks must reject: a damaged copy of the placed database for each
 # layout case, and constraints that name a missing port or leave an output without a budget.

@@ -9,11 +9,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # The block's supply pins are its TopMetal1 stripes. TopMetal2 is left to the chip, which reaches the block there.
-# Metal5 stripes over the cell rows would stop the rails' via stacks to TopMetal1 from forming (PDN-0179,
-# unrepaired channels around each stripe), so Metal5 carries only the ring and the stripes over the SRAMs.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths {5.0 5.0} -spacings {2.0 2.0} -core_offsets {4.5 4.5}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+
+# Metal5 stripes run in the gap between two rails, on the Metal5 track grid, ten rows apart for each net. A stripe
+# over a rail, or one that comes within the Metal5 spacing of a rail's TopVia1 landing, makes pdngen drop that
+# rail's via stacks to TopMetal1, and the rails left without a stack stop it with PDN-0179. At 1.68 um above one
+# rail and 2.1 um below the next, a 2 um stripe clears both landings by 0.37 um.
+add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 37.8 -offset 1.68 -starts_with POWER -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
