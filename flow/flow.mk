@@ -72,10 +72,13 @@ $(eval $(call flow_stage,final,detail-route,$(FLOW_FINAL_INPUTS),$(FLOW_FINAL_ST
 # checks on the placed design, run in the flow's environment so that they see its settings
 FLOW_FLOORPLAN_ODB = $(abspath $(FLOW_RESULTS)/2_floorplan.odb)
 
+# The flow's own constraints leave scan_en free and untimed, so the placed design is held to the sign-off modes'.
 .PHONY: flow-ci
 flow-ci: flow-global-place
 	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
-	    CHECK_ODB=$(abspath $(FLOW_RESULTS)/3_3_place_gp.odb)
+	    CHECK_ODB=$(abspath $(FLOW_RESULTS)/3_3_place_gp.odb) PROJECT_SDC=$(CURDIR)/constraints/cps_splitter_func.sdc
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_shift \
+	    CHECK_ODB=$(abspath $(FLOW_RESULTS)/3_3_place_gp.odb) PROJECT_SDC=$(CURDIR)/constraints/cps_splitter_shift.sdc
 	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	    FLOORPLAN_ODB=$(FLOW_FLOORPLAN_ODB) CHECK_ODB=$(abspath $(FLOW_RESULTS)/3_3_place_gp.odb)
 	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_scan.tcl RUN_LOG_NAME_STEM=check_scan \
