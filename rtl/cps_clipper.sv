@@ -64,8 +64,8 @@ module cps_clipper
   logic [PASSES-1:0][SLOT_WIDTH-1:0] o_slot;
   logic [PASSES-1:0][LOCAL_WIDTH-1:0] o_x;
   logic [PASSES-1:0][LOCAL_WIDTH-1:0] o_y;
-  logic [PASSES-1:0][SIZE_WIDTH:0] o_gap_x;
-  logic [PASSES-1:0][SIZE_WIDTH:0] o_gap_y;
+  logic [PASSES-1:0][CLIP_LANES-1:0][SIZE_WIDTH:0] o_gap_x;
+  logic [PASSES-1:0][CLIP_LANES-1:0][SIZE_WIDTH:0] o_gap_y;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -90,8 +90,14 @@ module cps_clipper
     o_slot <= {c_slot_b, c_slot_a};
     o_x <= {c_x_b, c_x_a};
     o_y <= {c_y_b, c_y_a};
-    o_gap_x <= {c_gap_x_b, c_gap_x_a};
-    o_gap_y <= {c_gap_y_b, c_gap_y_a};
+  end
+
+  // The gaps start the stall loop through every lane, so each lane has its
+  // own copy, kept apart in synthesis, rather than one register fanned out.
+  (* keep *)
+  always_ff @(posedge shot_clk) begin
+    o_gap_x <= {{CLIP_LANES{c_gap_x_b}}, {CLIP_LANES{c_gap_x_a}}};
+    o_gap_y <= {{CLIP_LANES{c_gap_y_b}}, {CLIP_LANES{c_gap_y_a}}};
   end
 
   // second clip cycle, for the rectangles past the lanes
@@ -148,8 +154,8 @@ module cps_clipper
         .used(used),
         .x(o_x[pass]),
         .y(o_y[pass]),
-        .gap_x(o_gap_x[pass]),
-        .gap_y(o_gap_y[pass]),
+        .gap_x(o_gap_x[pass][lane]),
+        .gap_y(o_gap_y[pass][lane]),
         .valid(lane_valid[lane]),
         .home_x(lane_home_x[lane]),
         .home_y(lane_home_y[lane]),
