@@ -88,6 +88,9 @@ package cps_splitter_bench;
       8'h30: return 2;
       8'h50, 8'h51, 8'h52, 8'h53, 8'h54, 8'h55, 8'h56, 8'h57: return 7;
       8'h58: return 7;
+      8'h60, 8'h61, 8'h62, 8'h63, 8'h64, 8'h65, 8'h66, 8'h67: return 7;
+      8'h68, 8'h69: return 7;
+      8'h6a: return 3;
       8'hff: return 7;
       default: return 0;
     endcase
@@ -113,6 +116,25 @@ package cps_splitter_bench;
       8'h50, 8'h51, 8'h52, 8'h53, 8'h54, 8'h55, 8'h56, 8'h57:
         return {8'd1, 8'd1, 8'd1 << ((r + code) % 8), 8'd1 << ((r + code + 3) % 8)};
       8'h58: return {8'(255 - 3 * r), 8'(255 - 5 * r), 8'(1 + 36 * r), 8'(200 - 25 * r)};
+      8'h60, 8'h61, 8'h62, 8'h63, 8'h64, 8'h65, 8'h66, 8'h67: begin
+        // offsets and sizes at the bit boundaries of the clip sums, rotated so that every lane sees each of them
+        int offsets[8] = '{0, 1, 64, 127, 128, 130, 200, 255};
+        int sizes[8] = '{1, 2, 63, 100, 128, 129, 200, 255};
+        int c = code - 8'h60;
+        return {8'(offsets[(c + r) % 8]), 8'(offsets[(c + 3 * r + 1) % 8]), 8'(sizes[(c + 2 * r) % 8]),
+                8'(sizes[(c + 5 * r + 2) % 8])};
+      end
+      8'h6a:
+        case (r)
+          0: return {8'd0, 8'd0, 8'd20, 8'd10};
+          1: return {8'd0, 8'd20, 8'd10, 8'd40};
+          default: return {8'd0, 8'd0, 8'd20, 8'd5};
+        endcase
+      8'h68, 8'h69:
+        if ((r + code) % 2 == 0)
+          return {8'(3 * r), 8'(5 * r), 8'd200, 8'd0};
+        else
+          return {8'(5 * r), 8'(3 * r), 8'd0, 8'd200};
       8'hff:
         case (r)
           0: return {8'd255, 8'd255, 8'd255, 8'd255};

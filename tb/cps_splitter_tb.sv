@@ -519,7 +519,8 @@ module cps_splitter_tb;
 
   task automatic run_outlines();
     int codes[$] = '{8'h00, 8'h11, 8'h17, 8'h21, 8'h22, 8'h23, 8'h24, 8'h25, 8'h26, 8'h27, 8'h30, 8'h50, 8'h51,
-                     8'h52, 8'h53, 8'h54, 8'h55, 8'h56, 8'h57, 8'h58, 8'hff};
+                     8'h52, 8'h53, 8'h54, 8'h55, 8'h56, 8'h57, 8'h58, 8'h60, 8'h61, 8'h62, 8'h63, 8'h64, 8'h65, 8'h66,
+                     8'h67, 8'h68, 8'h69, 8'hff};
     int lanes = 7;
     int named_lanes = 0;
     int extra[8];
@@ -643,6 +644,36 @@ module cps_splitter_tb;
       void'(b.post_shot(b.shot_in(pass, 8'hff, index, b.row_of(index), b.size() - 255, b.size() - 255, 206, 3)));
       settle();
     end
+
+    case_begin("rectangles of zero width or zero height in every lane, reaching past both boundaries, both passes");
+    for (int pass = 0; pass < 2; pass++)
+      for (int code = 8'h68; code <= 8'h69; code++) begin
+        int index = b.fresh_region();
+        int row = b.row_of(index);
+        bit [71:0] shot = b.shot_in(pass, code, index, row, b.size() - 100, b.size() - 100, 5500, 3);
+        if (b.fills_of(shot, 0) != 0 || b.fills_of(shot, 1) != 0)
+          b.fail("zero-size stimulus gives fill shots");
+        void'(b.post_shot(shot));
+        void'(b.post_shot(b.shot_in(pass, code, index, row, b.size() - 100, 300, 5501, 3)));
+        void'(b.post_shot(b.shot_in(pass, code, index, row, 300, b.size() - 100, 5502, 3)));
+        settle();
+      end
+
+    case_begin("offsets and sizes at the bit boundaries of the clip sums in every lane, gaps across the range");
+    begin
+      int gaps[$] = '{1, 2, 3, 63, 64, 65, 100, 127, 128, 129, 131, 200, 255, 256, 257, 300, 383, 384, 385, 450, 510,
+                      511, 600};
+      for (int pass = 0; pass < 2; pass++)
+        for (int code = 8'h60; code <= 8'h67; code++)
+          for (int first = 0; first < gaps.size(); first += 4) begin
+            int index = b.fresh_region();
+            int row = b.row_of(index);
+            for (int k = first; k < first + 4 && k < gaps.size(); k++)
+              void'(b.post_shot(b.shot_in(pass, code, index, row, b.size() - gaps[k],
+                                          b.size() - gaps[(7 * k + 3 + code) % gaps.size()], 6000 + k, 3)));
+            settle();
+          end
+    end
     finish_run();
   endtask
 
@@ -726,6 +757,32 @@ module cps_splitter_tb;
     b.ready_mode[0] = 0;
     b.ready_mode[1] = 0;
 
+    case_begin("a pass held not ready while a drain and back-to-back characters fill its output buffer together");
+    for (int pass = 0; pass < 2; pass++)
+      for (int entries = 1; entries <= 7; entries += 6)
+        for (int offset = -3; offset <= 14; offset++) begin
+          int index = b.fresh_region();
+          int row = b.row_of(index);
+          bit [71:0] east = b.shot_in(pass, entries == 7 ? 8'h17 : 8'h11, index, row,
+                                      b.size() - (entries == 7 ? 15 : 8), 300, 7100 + offset, 1 << pass);
+          longint start;
+          if (b.fills_of(east, pass) != entries)
+            b.fail("back-pressure stimulus does not give the planned fill shots");
+          void'(b.post_shot(east));
+          wait_quiet();
+          b.ready_mode[pass] = 2;
+          b.ready_forced[pass] = 0;
+          start = b.edge_count + 6;
+          b.post_strobe(pass, b.first_fill_slot(east, pass, 0), -1, 1, start + offset);
+          for (int i = 0; i < 12; i++)
+            void'(b.post_shot(b.shot_in(pass, 8'h11, index, row, 100 + 20 * i, 500, 7200 + i, 1 << pass), 0,
+                              i == 0 ? start : 0));
+          wait_edges(80);
+          b.ready_forced[pass] = 1;
+          b.ready_mode[pass] = 0;
+          settle();
+        end
+
     finish_run();
   endtask
 
@@ -766,6 +823,142 @@ module cps_splitter_tb;
       settle();
     end
     finish_run();
+  endtask
+
+  // Subfields of one list case are offsets from a base in the frame of the pass. The corner character at 0,0 files
+  // east, north and north-east. The strobed slot is 3,2, with an older subfield at 3,6 filed from 3,5, and the shot
+  // that files into 3,2 after the strobe has its home at 2,2. The spare slots take the strobes between.
+  localparam int SPARE_SLOTS = 9;
+  localparam int SPARE_X[SPARE_SLOTS] = '{2, 3, 2, 0, 1, 0, 1, 2, 3};
+  localparam int SPARE_Y[SPARE_SLOTS] = '{0, 0, 1, 2, 2, 3, 3, 3, 3};
+
+  task automatic list_base(int rotation, output int base_x, output int base_y);
+    int index = b.fresh_region();
+    base_x = index + ((rotation % 4) - index % 4 + 4) % 4;
+    base_y = 4 + rotation / 4;
+  endtask
+
+  // The strobe at a given depth of the list counts two shots, a character with 21 fill shots and one behind it held at
+  // intake. Every strobe ahead of it counts the same two, so none ends first. The shot after them files into the
+  // strobed slot at the edge after the last counted shot leaves, one edge after the strobe records its end.
+  task automatic list_depth_counted(int pass, int depth, int rotation);
+    int base_x;
+    int base_y;
+    int enables = 1 << pass;
+    int slot;
+    int corner_tag;
+    int plain_tag;
+    int next_tag;
+    bit [71:0] older;
+    bit [71:0] corner;
+    bit [71:0] plain;
+    bit [71:0] next;
+    list_base(rotation, base_x, base_y);
+    slot = slot_of(base_x + 3, base_y + 2);
+    older = b.shot_in(pass, 8'h11, base_x + 3, base_y + 5, 100, b.size() - 6, 4700 + rotation, enables);
+    corner = b.shot_in(pass, 8'h17, base_x, base_y, b.size() - 15, b.size() - 15, 4800 + depth, enables);
+    plain = b.shot_in(pass, 8'h11, base_x + 2, base_y + 2, 100, 100, 4900, enables);
+    next = b.shot_in(pass, 8'h11, base_x + 2, base_y + 2, b.size() - 8, 100, 5000, enables);
+    if (b.first_fill_slot(older, pass, 1) != slot || b.fills_of(corner, pass) != 21 || b.fills_of(plain, pass) != 0 ||
+        b.fills_of(next, pass) != 1 || b.first_fill_slot(next, pass, 0) != slot)
+      b.fail("list depth stimulus does not give the planned fill shots");
+    wait_quiet();
+    void'(b.post_shot(older));
+    wait_quiet();
+
+    // the plain shot is taken at the last edge before the corner character holds the intake
+    corner_tag = b.post_shot(corner);
+    plain_tag = b.post_shot(plain, 2);
+    next_tag = b.post_shot(next);
+    for (int i = 0; i < depth; i++)
+      b.post_strobe(pass, slot_of(base_x + SPARE_X[i], base_y + SPARE_Y[i]), plain_tag, i + 1, 0, 1);
+    b.post_strobe(pass, slot, plain_tag, depth + 1, 0, 1);
+
+    // a drain with fill shots between the two strobes of the slot
+    for (int direction = 0; direction < 3; direction++)
+      b.post_strobe(pass, b.first_fill_slot(corner, pass, direction), next_tag, 1);
+    b.post_strobe(pass, slot, next_tag, 2);
+    settle();
+    if (b.accept_edge[plain_tag] - b.accept_edge[corner_tag] != 3 ||
+        b.accept_edge[next_tag] - b.accept_edge[corner_tag] != 24)
+      b.fail($sformatf("list depth %0d: shots taken %0d and %0d edges after the corner character, expected 3 and 24",
+                       depth, b.accept_edge[plain_tag] - b.accept_edge[corner_tag],
+                       b.accept_edge[next_tag] - b.accept_edge[corner_tag]));
+  endtask
+
+  // The strobe at a given depth counts no shot and records its end at once, while the head drain still reads 28 fill
+  // shots. The shot taken after the strobe files into its slot before that drain ends.
+  task automatic list_depth_uncounted(int pass, int depth, int rotation);
+    int base_x;
+    int base_y;
+    int enables = 1 << pass;
+    int slot;
+    int head_slot;
+    int next_tag;
+    longint start;
+    bit [71:0] older;
+    bit [71:0] east;
+    bit [71:0] north;
+    bit [71:0] next;
+    list_base(rotation, base_x, base_y);
+    slot = slot_of(base_x + 3, base_y + 2);
+    older = b.shot_in(pass, 8'h11, base_x + 3, base_y + 5, 100, b.size() - 6, 5100 + rotation, enables);
+    east = b.shot_in(pass, 8'h17, base_x, base_y, b.size() - 15, 300, 5200 + depth, enables);
+    north = b.shot_in(pass, 8'h11, base_x, base_y, 100, b.size() - 6, 5300, enables);
+    next = b.shot_in(pass, 8'h11, base_x + 2, base_y + 2, b.size() - 8, 100, 5400, enables);
+    head_slot = b.first_fill_slot(east, pass, 0);
+    if (b.first_fill_slot(older, pass, 1) != slot || b.fills_of(east, pass) != 7 || b.fills_of(north, pass) != 1 ||
+        b.fills_of(next, pass) != 1 || b.first_fill_slot(next, pass, 0) != slot)
+      b.fail("list depth stimulus does not give the planned fill shots");
+    wait_quiet();
+    for (int i = 0; i < 4; i++)
+      void'(b.post_shot(east));
+    void'(b.post_shot(north));
+    void'(b.post_shot(older));
+    wait_quiet();
+
+    start = b.edge_count + 3;
+    b.post_strobe(pass, head_slot, -1, 1, start, 1);
+    for (int i = 0; i < depth - 1; i++)
+      b.post_strobe(pass, slot_of(base_x + SPARE_X[i], base_y + SPARE_Y[i]), -1, 1, start, 1);
+    b.post_strobe(pass, slot, -1, 1, start, 1);
+    next_tag = b.post_shot(next, 0, start + depth + 1);
+    b.post_strobe(pass, b.first_fill_slot(north, pass, 1), next_tag, 1);
+    b.post_strobe(pass, slot, next_tag, 2);
+    settle();
+  endtask
+
+  // Two strobes of one slot with others between. The first counts only the corner character and finds the queue
+  // empty when that character leaves, so it ends at the next edge without a read. The shot behind the corner files
+  // the slot's only entry at that edge and leaves, so the later strobe records that entry in the same cycle.
+  task automatic list_depth_same_slot(int pass, int depth, int rotation);
+    int base_x;
+    int base_y;
+    int enables = 1 << pass;
+    int slot;
+    int corner_tag;
+    int next_tag;
+    bit [71:0] corner;
+    bit [71:0] next;
+    list_base(rotation, base_x, base_y);
+    slot = slot_of(base_x + 3, base_y + 2);
+    corner = b.shot_in(pass, 8'h17, base_x, base_y, b.size() - 15, b.size() - 15, 5500 + depth, enables);
+    next = b.shot_in(pass, 8'h11, base_x + 2, base_y + 2, b.size() - 8, 100, 5600 + rotation, enables);
+    if (b.fills_of(corner, pass) != 21 || b.fills_of(next, pass) != 1 || b.first_fill_slot(next, pass, 0) != slot)
+      b.fail("same-slot list stimulus does not give the planned fill shots");
+    wait_quiet();
+    corner_tag = b.post_shot(corner);
+    next_tag = b.post_shot(next);
+    b.post_strobe(pass, slot, corner_tag, 0, 0, 1);
+    for (int i = 0; i < depth - 1; i++)
+      b.post_strobe(pass, slot_of(base_x + SPARE_X[i], base_y + SPARE_Y[i]), next_tag, i + 1, 0, 1);
+    b.post_strobe(pass, slot, next_tag, depth, 0, 1);
+    for (int direction = 0; direction < 3; direction++)
+      b.post_strobe(pass, b.first_fill_slot(corner, pass, direction), next_tag, 1);
+    settle();
+    if (b.accept_edge[next_tag] - b.accept_edge[corner_tag] != 1)
+      b.fail($sformatf("same-slot list depth %0d: the shot behind the corner taken %0d edges after it, expected 1",
+                       depth, b.accept_edge[next_tag] - b.accept_edge[corner_tag]));
   endtask
 
   task automatic run_progress();
@@ -925,12 +1118,116 @@ module cps_splitter_tb;
       id = b.ring_write(ADDRESS_STATUS, 32'h60);
       ring_wait(id);
     end
+
+    case_begin("a strobe at each depth of the list records its end as its last counted shot leaves, every slot");
+    for (int pass = 0; pass < 2; pass++)
+      for (int depth = 0; depth < 8; depth++)
+        for (int rotation = 0; rotation < 16; rotation++)
+          list_depth_counted(pass, depth, rotation);
+
+    case_begin("a second strobe of the head's slot at each depth, recording as the head ends without a read");
+    for (int pass = 0; pass < 2; pass++)
+      for (int depth = 1; depth < 8; depth++)
+        for (int rotation = 0; rotation < 2; rotation++)
+          list_depth_same_slot(pass, depth, rotation * 7 + depth);
+
+    case_begin("a strobe at each depth of the list that counts no shot, the head drain still reading");
+    for (int pass = 0; pass < 2; pass++)
+      for (int depth = 1; depth < 8; depth++)
+        for (int rotation = 0; rotation < 2; rotation++)
+          list_depth_uncounted(pass, depth, rotation * 5 + depth);
     finish_run();
   endtask
 
+  // fill shots filed east of one subfield, in shots of seven down to one
+  task automatic file_east(int pass, int index_x, int index_y, int count);
+    int codes[5] = '{8'h17, 8'h14, 8'h13, 8'h12, 8'h11};
+    int sizes[5] = '{7, 4, 3, 2, 1};
+    int positions[5] = '{15, 10, 10, 5, 8};
+    int left = count;
+    for (int k = 0; k < 5; k++)
+      while (left >= sizes[k]) begin
+        void'(b.post_shot(b.shot_in(pass, codes[k], index_x, index_y, b.size() - positions[k], 300, 6400 + left,
+                                    1 << pass)));
+        left -= sizes[k];
+      end
+  endtask
+
+  // Three queues take blocks 0 to first - 1, first and first + 1, and the rest up to 62, each ending one entry into
+  // its last block so that the contract counts exactly the blocks in use. The middle queue is drained, and a character
+  // then opens two queues in the freed blocks, with a third fill shot to come.
+  task automatic freed_pair(int pass, int first);
+    int index = b.fresh_region();
+    int row = b.row_of(index);
+    bit [71:0] opener = b.shot_in(pass, 8'h6a, index + 2, row + 3, b.size() - 10, b.size() - 30, 6500 + first,
+                                  1 << pass);
+    bit [71:0] shots[$];
+    if (b.fills_of(opener, pass) != 3 || b.first_fill_slot(opener, pass, 0) != slot_of(index + 3, row + 3) ||
+        b.first_fill_slot(opener, pass, 1) != slot_of(index + 2, row + 4))
+      b.fail("freed pair stimulus does not give the planned fill shots");
+    wait_quiet();
+    if (first > 0)
+      file_east(pass, index, row + 1, 4 * first - 3);
+    file_east(pass, index, row + 2, 5);
+    if (first < 61)
+      file_east(pass, index, row, 241 - 4 * first);
+    wait_offers_done();
+    if (b.blocks_by_rule(pass) != 63)
+      b.fail($sformatf("freed pair stimulus counts %0d blocks, expected 63", b.blocks_by_rule(pass)));
+    wait_quiet();
+    b.post_strobe(pass, slot_of(index + 1, row + 2));
+    wait_quiet();
+
+    // the opener's two-entry queue counts a block more than it uses, so the free list still never runs empty
+    b.beyond_contract = 1;
+    shots.push_back(opener);
+    b.pad(shots, index, row, 4);
+    burst($sformatf("pass %s, blocks %0d and %0d freed", b.pass_name(pass), first, first + 1), shots,
+          b.holds_of(shots));
+    settle();
+    b.beyond_contract = 0;
+  endtask
+
   task automatic run_freelist();
-    int codes[$] = '{8'h11, 8'h13, 8'h14};
+    int codes[$] = '{8'h11, 8'h12, 8'h13, 8'h14, 8'h17, 8'h6a};
     start_run(0, codes);
+
+    // with every block free, one queue takes the blocks in order and links each to the next
+    case_begin("one queue filled to the capacity contract alone, its blocks linked through the free list, both passes");
+    for (int pass = 0; pass < 2; pass++) begin
+      int index = b.fresh_region();
+      int row = b.row_of(index);
+      bit [71:0] east_seven = b.shot_in(pass, 8'h17, index, row, b.size() - 15, 300, 6100, 1 << pass);
+      bit [71:0] east_one = b.shot_in(pass, 8'h11, index, row, b.size() - 8, 500, 6101, 1 << pass);
+      int tag;
+      int id;
+      if (b.fills_of(east_seven, pass) != 7 || b.fills_of(east_one, pass) != 1)
+        b.fail("single queue stimulus does not give the planned fill shots");
+      wait_quiet();
+      for (int i = 0; i < 35; i++)
+        void'(b.post_shot(east_seven));
+      tag = b.post_shot(east_one);
+      wait_accepted(tag);
+      if (b.blocks_by_rule(pass) != 63)
+        b.fail($sformatf("single queue stimulus counts %0d blocks, expected 63", b.blocks_by_rule(pass)));
+      wait_quiet();
+      id = b.status_read(0);
+      ring_wait(id);
+      settle();
+    end
+
+    case_begin("two blocks freed at each place of a full pass, two queues opened in them, a fill shot to come");
+    for (int pass = 0; pass < 2; pass++) begin
+      int id;
+      for (int first = 0; first <= 61; first += first < 60 ? 2 : 1)
+        freed_pair(pass, first);
+
+      // the sticky stall bit shows that the free list never ran empty
+      b.status_expect[1 + pass] = 0;
+      id = b.status_read(1);
+      ring_wait(id);
+    end
+
     case_begin("R3: queues filled to the capacity contract, the free list never empty and the stall bit clear");
     for (int pass = 0; pass < 2; pass++) begin
       int index = b.fresh_region();
@@ -958,9 +1255,9 @@ module cps_splitter_tb;
       id = b.status_read(0);
       ring_wait(id);
 
-      case_begin($sformatf({"R3 and S3 beyond the contract in pass %s: an empty free list with no fill shot waiting ",
-                            "holds nothing, a waiting fill shot holds the pipeline and sets the stall bit"},
-                           b.pass_name(pass)));
+      case_begin($sformatf("R3 and S3 beyond the contract in pass %s: %s, %s", b.pass_name(pass),
+                           "an empty free list with no fill shot waiting holds nothing",
+                           "a waiting fill shot holds the pipeline and sets the stall bit"));
       b.beyond_contract = 1;
       shots.delete();
       shots.push_back(east_three);
@@ -1000,6 +1297,55 @@ module cps_splitter_tb;
       b.beyond_contract = 0;
       id = b.status_read(1);
       ring_wait(id);
+      id = b.ring_write(ADDRESS_STATUS, 2 << pass);
+      ring_wait(id);
+      id = b.status_read(1);
+      ring_wait(id);
+    end
+
+    for (int pass = 0; pass < 2; pass++) begin
+      int index = b.fresh_region();
+      int row = b.row_of(index);
+      bit [71:0] corner = b.shot_in(pass, 8'h14, index, row, b.size() - 10, b.size() - 10, 6300, 1 << pass);
+      bit [71:0] single = b.shot_in(pass, 8'h11, index, row, b.size() - 8, b.size() - 6, 6301, 1 << pass);
+      bit [71:0] pair = b.shot_in(pass, 8'h12, index + 2, row, b.size() - 5, 300, 6302, 1 << pass);
+      bit [71:0] shots[$];
+      int follow[$];
+      int taken = 0;
+      int id;
+      case_begin($sformatf("S3 beyond the contract in pass %s: the last free block taken by the first of two %s",
+                           b.pass_name(pass), "fill shots holds the pipeline until a drain returns a block"));
+      if (b.fills_of(pair, pass) != 2 || b.first_fill_slot(pair, pass, 0) != slot_of(index + 3, row))
+        b.fail("S3 stimulus does not give two fill shots into an empty queue");
+
+      // 63 blocks in use, so the pair's first fill shot opens a queue in the last free block
+      for (int i = 0; i < 20; i++)
+        shots.push_back(corner);
+      shots.push_back(single);
+      b.pad(shots, index, row, 4);
+      burst("S3 queues filled to the contract", shots, b.holds_of(shots));
+      if (b.blocks_by_rule(pass) != 63)
+        b.fail($sformatf("S3 stimulus counts %0d blocks, expected 63", b.blocks_by_rule(pass)));
+      wait_quiet();
+
+      b.beyond_contract = 1;
+      void'(b.post_shot(pair));
+      for (int i = 0; i < 6; i++)
+        follow.push_back(b.post_shot(b.shot_in(pass, 8'h11, index, row, 100 + 20 * i, 100, 30 + i, 1 << pass)));
+      wait_edges(200);
+      foreach (follow[i])
+        taken += b.accept_edge.exists(follow[i]);
+      if (taken != 3)
+        b.fail($sformatf("free list emptied by a first fill shot: %0d of the shots behind it were taken, expected 3",
+                         taken));
+      b.status_expect[1 + pass] = 1;
+      id = b.status_read(0);
+      ring_wait(id);
+
+      b.post_strobe(pass, b.first_fill_slot(corner, pass, 1));
+      wait_accepted(follow[5]);
+      settle();
+      b.beyond_contract = 0;
       id = b.ring_write(ADDRESS_STATUS, 2 << pass);
       ring_wait(id);
       id = b.status_read(1);
@@ -1102,6 +1448,48 @@ module cps_splitter_tb;
     ring_wait(id);
     b.mixed_stream(8, 1, 20, 300, codes, first_tag, last_tag);
     settle();
+
+    case_begin("idle reads 0 while shots with both passes disabled travel the pipeline, one every third cycle");
+    begin
+      int tags[$];
+      int reads[$];
+      wait_quiet();
+
+      // in every third cycle such a shot is in stage O alone, with the issue units and mergers empty
+      for (int i = 0; i < 900; i++)
+        tags.push_back(b.post_shot(b.make_shot(8'h11, 1000 + 7 * i, 2000 + 3 * i, i, 0), 2));
+      wait_accepted(tags[0]);
+
+      // a frame takes 359 main cycles, so each read falls two cycles later against the shots
+      for (int i = 0; i < 6; i++)
+        reads.push_back(b.status_read(0));
+      ring_wait(reads[reads.size() - 1]);
+      if (b.accept_edge.exists(tags[tags.size() - 1]))
+        b.fail("bench error: the disabled shots ran out before the last status read");
+      b.withdraw_offers();
+      wait_quiet();
+    end
+
+    case_begin("idle reads 0 while characters of one pass leave every sixth cycle, each pass");
+    for (int pass = 0; pass < 2; pass++) begin
+      int index = b.fresh_region();
+      int tags[$];
+      int reads[$];
+      wait_quiet();
+
+      // in two cycles of every six a word is on its way to the east register and the front end is empty
+      for (int i = 0; i < 600; i++)
+        tags.push_back(b.post_shot(b.shot_in(pass, 8'h11, index, b.row_of(index), 100 + 20 * (i % 40),
+                                             100 + 20 * (i / 40), i, 1 << pass), 5));
+      wait_accepted(tags[0]);
+      for (int i = 0; i < 8; i++)
+        reads.push_back(b.status_read(0));
+      ring_wait(reads[reads.size() - 1]);
+      if (b.accept_edge.exists(tags[tags.size() - 1]))
+        b.fail("bench error: the characters ran out before the last status read");
+      b.withdraw_offers();
+      settle();
+    end
     finish_run();
   endtask
 
