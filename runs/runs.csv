@@ -4,3 +4,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,loop_slack_ns,
 03,d5cd9f9,routed and signed off,-1.683,-63.33,-0.122,0,0,844242,0.005 (clock tree),03_first_route.rst
 04,6ee327a,clock tree,,,,,,,0.017,03_first_route.rst
 05,6ee327a+,clock tree (ABC speed script),-1.097,-6.09,,,,,0.001,05_abc_speed_script.rst
+06,1ebb720 (flow cbebae5),routed and signed off,-0.531,-25.04,-0.051,0,0 router,,-0.146 (routed); 0.053 (clock tree),06_routed_signoff.rst
