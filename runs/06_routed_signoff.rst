@@ -16,7 +16,7 @@ eight), with nine scan chains, the hub clock tree with its SRAM branch, the grid
      - 36,181
    * - core
      - 2331.8 by 1168.0 um
-     - 2347.7 by 1175.6 um
+     - 2334.2 by 1168.0 um
    * - placed WNS, slow corner (flow)
      - -0.14 ns
      - 0.00 ns
@@ -37,7 +37,7 @@ eight), with nine scan chains, the hub clock tree with its SRAM branch, the grid
      - 0.11%, 0.10%
 
 Passed: lock, design, size, placement, bench, grid, equiv, antenna, macros, coverage, parasitics, corners, constrained,
-clocks, exceptions, sdc, routing, power, ir, lvs, gatesim (24 runs on both netlists), rtl and mutants (survivors 22
+clocks, exceptions, sdc, routing, power (50.4 mW), ir, drc (0 markers, 33 minutes), lvs, gatesim (24 runs on both netlists), rtl and mutants (survivors 22
 and 104, both shown to change no port behaviour). The tool's own lines for the misses::
 
     FAIL  slack  setup/func/slow_1p08V_125C: -0.5308 ns (at least 0), u_issue_a.pick[1]$_DFFE_PN0P_/Q to

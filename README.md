@@ -27,13 +27,14 @@ commit 8eab5aa.
 | peak rate | >= 1000 per mille | 1000 | bench, 8eab5aa |
 | non-crossing latency | <= 8 cycles | 6 | bench, 8eab5aa |
 | static IR drop per rail | <= 3% | 0.11% VDD, 0.10% VSS (fed over all TopMetal1 pins) | 06 |
-| starting utilization | 53% | 52.9%, core 2347.7 by 1175.6 um | 06 |
+| starting utilization | 53% | 52.9% at the floorplan, 59.3% routed; core 2334.2 by 1168.0 um | 06 |
 | global-route overflow | 0 | 0 | 06 |
-| router violations, DRC markers | 0 | 0, 0 in run 03; run 06 DRC not finished at this commit | 03, 06 |
+| router violations, DRC markers | 0 | 0, 0 | 06 |
 | LVS, antenna | clean | clean | 06 |
 | line and branch coverage | >= 90% | 100%, 98.3% | 06 |
 | mutants caught | >= 26 of 30, >= 14 of 20 | 29 of 30, 19 of 20 | 06 |
-| cells | about 30,000 | 36,181 without buffers and macros, 6,036 flops | 06 synthesis |
+| cells | about 30,000 | 35,616 logic cells (sign-off's count), 6,036 flops | 06 |
+| power on the workload | | 50.4 mW | 06 |
 | `CLIP_LANES` | 4 to 7, 7 planned | 7 | 01 |
 
 The design has one level, so flat timing across a hierarchy does not apply.
