@@ -353,3 +353,17 @@ The grid uses Metal1 followpins, horizontal Metal5 stripes and vertical TopMetal
 and TopMetal1. The block's supply pins are its TopMetal1 stripes, which the chip reaches from TopMetal2. The block leaves
 TopMetal2 empty. Metal5 stripes cross every SRAM to reach its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. Signals
 use Metal2 to Metal5. The static IR drop stays within 3% on each rail.
+
+ECO revision
+------------
+
+The ECO revision makes a crossing character wait in front of its first fill shot while fewer than six free blocks
+remain in a pass, so that its fill shots never meet an empty free list. It adds a free-block counter per pass and a
+compare, and is applied to the routed base database by a script. It is not built yet. Two rules bind it.
+
+* The compare holds the character's first pick, its block allocation and its character transfer to the merger, not
+  only the stall copies, because the issue unit otherwise goes on filing while the front end waits.
+* The data preparation keeps the fill shots pending from earlier shots within 58 blocks, counted as the Interface's
+  block rule counts them, when each crossing character is accepted. With 59 blocks held by other queues a waiting
+  character stops the drain of its own queue, which in turn waits for that character, and both passes hang. The issue
+  pipeline model checks this rule, and the ECO's bench run will repeat the case at full size.
