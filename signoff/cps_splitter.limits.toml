@@ -52,3 +52,8 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 8
+
+# outline at 53% starting utilization, from the RTL frozen at cdea9fb (run 10: 2.91184e6 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 2920000
