@@ -64,9 +64,10 @@ foreach inst [$block getInsts] {
 utl::info FLW 972 "$sram_buffers SRAM outputs buffered at the pin"
 
 # clock pins with a slow edge
-# Timing repair after the tree can move a register away from its leaf buffer, and one at 430 um reached 201 ps of
-# clock slew at the typical corner against 150 ps (250 ps at the slow corner here). A register clock pin over
-# 170 ps at the slow corner gets a buffer of its own beside it, fed from the same leaf net.
+# The tree builder can hang a register on a leaf buffer far away (in run 10, 207 clock pins lay over 200 um from
+# their leaf driver), and one at 430 um reached 201 ps of clock slew at the typical corner against 150 ps (250 ps at
+# the slow corner here). A register clock pin over 170 ps at the slow corner gets a buffer of its own beside it, fed
+# from the same leaf net.
 set slow_sinks [dict create]
 foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
     if {[get_property $pin slew_max] <= 0.17} continue

@@ -1,0 +1,203 @@
+# usage: openroad -exit scripts/clock_arrivals.tcl with ARRIVAL_ODB, ARRIVAL_SDC and ARRIVAL_REPORT in the environment,
+# and ARRIVAL_SPEF (a folder of sign-off's parasitics) or ARRIVAL_WIRES (placement or global_routing) for the wires
+set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+define_corners slow fast
+read_liberty -corner slow $kit/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $kit/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach macro $macros {
+    read_liberty -corner slow $srams/${macro}_slow_1p08V_125C.lib
+    read_liberty -corner fast $srams/${macro}_fast_1p32V_m55C.lib
+}
+read_db $::env(ARRIVAL_ODB)
+
+# wires ahead of the constraints, whose port budgets count from the mean arrival
+if {[info exists ::env(ARRIVAL_SPEF)]} {
+    read_spef -corner slow $::env(ARRIVAL_SPEF)/slow_1p08V_125C.spef
+    read_spef -corner fast $::env(ARRIVAL_SPEF)/fast_1p32V_m40C.spef
+    set wires "sign-off's extraction"
+} else {
+    source [file join [file dirname [info script]] .. flow parasitics.tcl]
+    set wires [expr {[info exists ::env(ARRIVAL_WIRES)] ? $::env(ARRIVAL_WIRES) : "placement"}]
+    estimate_parasitics -$wires
+    set wires "the flow's $wires estimate"
+}
+set ::clock_tree_built 1
+read_sdc $::env(ARRIVAL_SDC)
+
+proc ns {value} {
+    format %.3f [expr {$value * 1e9}]
+}
+proc um {value} {
+    format %.0f [ord::dbu_to_microns $value]
+}
+proc pin_arrival {name corner} {
+    set pin [get_pins $name]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times clk $corner]} {
+        return NaN
+    }
+    return [dict get $times clk $corner]
+}
+proc is_gate {inst} {
+    regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]
+}
+
+# arrivals of the active edge at every register and SRAM clock pin of clk
+lassign [::clock_arrival::measure clk] name registers means
+set block [ord::get_db_block]
+foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![[$inst getMaster] isBlock]} continue
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {[dict exists $times clk]} {
+        dict set registers $pin [dict get $times clk]
+    }
+}
+
+# Each sink is traced up to the clk port: the first clock gate met names its subtree, and the buffers and the
+# distance to the leaf driver are counted on the way.
+set rows {}
+dict for {pin corners} $registers {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    set gate ""
+    set buffers 0
+    set delays 0
+    set leaf_distance -1
+    lassign [$iterm getAvgXY] found x y
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} break
+        if {$leaf_distance < 0} {
+            lassign [$driver getLocation] driver_x driver_y
+            set leaf_distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        }
+        if {$gate eq "" && [is_gate $driver]} {
+            set gate [$driver getName]
+        } else {
+            incr buffers
+            if {[string match delaybuf_* [$driver getName]] || [string match clk_sram_delay_* [$driver getName]]} {
+                incr delays
+            }
+        }
+        set input [$driver findITerm [expr {[is_gate $driver] ? "CLK" : "A"}]]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    if {[[$inst getMaster] isBlock]} {
+        set group "sram branch"
+    } elseif {$gate ne ""} {
+        set group "gate $gate"
+    } else {
+        set group "ungated"
+    }
+    lappend rows [list $group [$inst getName] [dict get $corners slow] \
+        [expr {[dict exists $corners fast] ? [dict get $corners fast] : "NaN"}] $buffers $delays $leaf_distance]
+}
+
+# figures per group at the slow corner
+set report [open $::env(ARRIVAL_REPORT) w]
+puts $report "clock arrivals of clk in $::env(ARRIVAL_ODB), $wires, with $::env(ARRIVAL_SDC)"
+puts $report "Arrivals are in ns at the slow corner, midway between early and late. Depth counts the buffers above\
+    the sink, delay the delay buffers among them, leaf the distance in um to the driver of the sink's net."
+puts $report ""
+
+set register_arrivals [lmap row $rows {expr {[lindex $row 0] eq "sram branch" ? [continue] : [lindex $row 2]}}]
+set register_fast [lmap row $rows {expr {[lindex $row 0] eq "sram branch" ? [continue] : [lindex $row 3]}}]
+set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+set low [tcl::mathfunc::min {*}$register_arrivals]
+set high [tcl::mathfunc::max {*}$register_arrivals]
+puts $report "registers [llength $register_arrivals] min [ns $low] mean [ns $mean] max [ns $high] skew [ns [expr {$high - $low}]]"
+puts $report "registers fast corner skew [ns [expr {[tcl::mathfunc::max {*}$register_fast] - [tcl::mathfunc::min {*}$register_fast]}]]"
+set sram_arrivals [lmap row $rows {expr {[lindex $row 0] eq "sram branch" ? [lindex $row 2] : [continue]}}]
+if {[llength $sram_arrivals]} {
+    set sram_mean [expr {[tcl::mathop::+ {*}$sram_arrivals] / [llength $sram_arrivals]}]
+    puts $report "sram lead [ns [expr {$mean - [tcl::mathfunc::max {*}$sram_arrivals]}]] to\
+        [ns [expr {$mean - [tcl::mathfunc::min {*}$sram_arrivals]}]], mean [ns [expr {$mean - $sram_mean}]]"
+}
+puts $report ""
+
+# root and trunk
+puts $report "root and trunk"
+set points {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {$name in {clk_hub_buffer clk_sram_root} || [string match clkbuf_regs_* $name]} {
+        lappend points "$name/A" "$name/X"
+    }
+}
+set chain 0
+set register_root ""
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_regs_* [$inst getName]]} {
+        set register_root $inst
+    }
+}
+if {$register_root ne ""} {
+    set net [[$register_root findITerm A] getNet]
+    while 1 {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "" || ![string match delaybuf_* [$driver getName]]} break
+        incr chain
+        set net [[$driver findITerm A] getNet]
+    }
+}
+foreach point $points {
+    puts $report [format "  %-40s %s" $point [ns [pin_arrival $point slow]]]
+}
+puts $report "  delay buffers ahead of the register tree's root: $chain"
+puts $report ""
+
+# groups
+set groups {}
+foreach row $rows {
+    dict lappend groups [lindex $row 0] $row
+}
+puts $report [format "%-58s %5s %7s %7s %7s %7s %6s %6s %6s %6s" group sinks gate_ns min_ns mean_ns max_ns depth delay \
+    leaf_um off_ns]
+set ordered [lsort -real -index 1 [lmap {group members} $groups {
+    list $group [expr {[tcl::mathop::+ {*}[lmap row $members {lindex $row 2}]] / [llength $members]}]
+}]]
+foreach entry $ordered {
+    set group [lindex $entry 0]
+    set members [dict get $groups $group]
+    set values [lmap row $members {lindex $row 2}]
+    set group_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set gate_arrival -
+    if {[string match "gate *" $group]} {
+        set gate_arrival [ns [pin_arrival "[lindex $group 1]/GCLK" slow]]
+    }
+    set depths [lsort -integer -unique [lmap row $members {lindex $row 4}]]
+    set delays [lsort -integer -unique [lmap row $members {lindex $row 5}]]
+    set leaf [tcl::mathfunc::max {*}[lmap row $members {lindex $row 6}]]
+    puts $report [format "%-58s %5d %7s %7s %7s %7s %6s %6s %6s %6s" $group [llength $members] $gate_arrival \
+        [ns [tcl::mathfunc::min {*}$values]] [ns $group_mean] [ns [tcl::mathfunc::max {*}$values]] \
+        [join [list [lindex $depths 0] [lindex $depths end]] -] [join [list [lindex $delays 0] [lindex $delays end]] -] \
+        [um $leaf] [ns [expr {$group_mean - $mean}]]]
+}
+puts $report ""
+
+# the earliest and latest registers
+set sorted [lsort -real -index 2 [lmap row $rows {expr {[lindex $row 0] eq "sram branch" ? [continue] : $row}}]]
+foreach {label selection} [list earliest [lrange $sorted 0 9] latest [lreverse [lrange $sorted end-9 end]]] {
+    puts $report "$label registers"
+    foreach row $selection {
+        lassign $row group inst slow fast buffers delays leaf
+        puts $report [format "  %-50s %7s  %-40s depth %d leaf %s um" $inst [ns $slow] $group $buffers [um $leaf]]
+    }
+}
+close $report
+puts "clock_arrivals: [llength $rows] sinks in [dict size $groups] groups, report in $::env(ARRIVAL_REPORT)"
