@@ -359,22 +359,26 @@ use Metal2 to Metal5. The static IR drop stays within 3% on each rail.
 ECO revision
 ------------
 
-The ECO revision makes a crossing character wait in front of its first fill shot while fewer than six free blocks
-remain in a pass, so that its fill shots never meet an empty free list. Six is the worst case of one character in one
-pass. The revision adds a free-block counter per pass and a compare, and is applied to the routed base database by a
-script. Its ports are those of the base.
+The ECO revision makes a crossing character wait in front of its first fill shot while fewer than seven free blocks
+remain in a pass, so that its fill shots never meet an empty free list. A character takes at most six new blocks in one
+pass (two for each of its three directions), and the seventh is needed because the issue unit files nothing while its
+free list is empty, even a fill shot that needs no new block. With six free blocks, a character of 21 fill shots takes
+the last free block at its fifteenth fill shot and its last six fill shots wait for a drain. The revision adds a
+free-block counter per pass and a compare, and is applied to the routed base database by a script. Its ports are
+those of the base.
 
 Each issue unit counts the blocks in use in its pass. The count starts at zero after reset, rises by one for each block
 that is allocated and falls by one for each block that returns, so that it equals 64 less the free blocks in every
 cycle. A pass waits in a cycle when the first F cycle of a character is due in it (its mask was just loaded, or it
-waited in the cycle before), the mask holds a piece, and 59 or more blocks are in use.
+waited in the cycle before), the mask holds a piece, and 58 or more blocks are in use.
 
 While either pass waits, every unit holds as it does for the stall, the intake is not ready, and the P stage keeps the
 character. The waiting pass keeps its mask, its pick and its free list, and neither files a piece nor hands the
-character to its merger. The other pass goes on filing the pieces that it holds and hands the character over in its
-first F cycle as in the base. Only a returned block lowers the count while a pass waits, and the wait ends in the
-first cycle in which 58 or fewer blocks are in use. That cycle is then the character's first F cycle, exactly as in the
-base. A character whose pieces all lie in one pass never waits for the other pass's count.
+character to its merger. Its merger keeps room for the waiting character, as it does for a character that P has just
+loaded. The other pass goes on filing the pieces that it holds and hands the character over in its first F cycle as in
+the base. Only a returned block lowers the count while a pass waits, and the wait ends in the first cycle in which 57
+or fewer blocks are in use. That cycle is then the character's first F cycle, exactly as in the base. A character
+whose pieces all lie in one pass never waits for the other pass's count.
 
 Three rules bind the revision.
 
@@ -382,7 +386,7 @@ Three rules bind the revision.
   only the stall copies, because the issue unit otherwise goes on filing while the front end waits.
 * The status bit of a pass's free-list stall is also set in every cycle in which that pass waits, since a wait, like a
   free-list stall, means that the data preparation's block rule was exceeded.
-* The data preparation keeps the fill shots pending from earlier shots within 58 blocks, counted as the Interface's
-  block rule counts them, when each crossing character is accepted. With 59 blocks held by other queues a waiting
+* The data preparation keeps the fill shots pending from earlier shots within 57 blocks, counted as the Interface's
+  block rule counts them, when each crossing character is accepted. With 58 blocks held by other queues a waiting
   character stops the drain of its own queue, which in turn waits for that character, and both passes hang. The issue
-  pipeline model checks this rule, and the ECO's bench repeats the case at full size.
+  pipeline model checks this rule at its own size, and the ECO's bench repeats the case at full size.

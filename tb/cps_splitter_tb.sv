@@ -1190,8 +1190,61 @@ module cps_splitter_tb;
     b.beyond_contract = 0;
   endtask
 
+  // Four queues take blocks 0 to pair - 2, pair - 1, the pair and the rest up to 63, each ending one entry into its
+  // last block. The pair's queue is drained, so exactly the pair is free, and a character opens two queues in it.
+  // Those queues and the block below the pair are then drained, and a character opens three queues, so that the
+  // first allocation leaves exactly the pair free again.
+  task automatic free_pair(int pass, int pair);
+    int index = b.fresh_region();
+    int row = b.row_of(index);
+    bit [71:0] two_queues = b.shot_in(pass, 8'h30, index + 2, row, b.size() - 50, b.size() - 60, 6600 + pair,
+                                      1 << pass);
+    bit [71:0] three_queues = b.shot_in(pass, 8'h11, index + 2, row + 2, b.size() - 8, b.size() - 6, 6700 + pair,
+                                        1 << pass);
+    bit [71:0] shots[$];
+    if (b.fills_of(two_queues, pass) != 2 || b.first_fill_slot(two_queues, pass, 0) != slot_of(index + 3, row) ||
+        b.first_fill_slot(two_queues, pass, 1) != slot_of(index + 2, row + 1) || b.fills_of(three_queues, pass) != 3)
+      b.fail("free pair stimulus does not give the planned fill shots");
+    wait_quiet();
+
+    // all 64 blocks in use with no fill shot waiting, beyond the contract but without a stall
+    b.beyond_contract = 1;
+    if (pair >= 2) begin
+      file_east(pass, index, row + 1, 4 * (pair - 1) - 3);
+      file_east(pass, index, row + 3, 1);
+    end
+    file_east(pass, index, row + 2, 5);
+    if (pair < 62)
+      file_east(pass, index, row, 4 * (62 - pair) - 3);
+    wait_offers_done();
+    if (b.blocks_by_rule(pass) != 64)
+      b.fail($sformatf("free pair stimulus counts %0d blocks, expected 64", b.blocks_by_rule(pass)));
+    wait_quiet();
+    b.post_strobe(pass, slot_of(index + 1, row + 2));
+    wait_quiet();
+
+    shots.push_back(two_queues);
+    b.pad(shots, index, row, 4);
+    burst($sformatf("pass %s, blocks %0d and %0d left free", b.pass_name(pass), pair, pair + 1), shots,
+          b.holds_of(shots));
+    if (pair >= 2) begin
+      wait_quiet();
+      b.post_strobe(pass, slot_of(index + 3, row));
+      b.post_strobe(pass, slot_of(index + 2, row + 1));
+      b.post_strobe(pass, slot_of(index + 1, row + 3));
+      wait_quiet();
+      shots.delete();
+      shots.push_back(three_queues);
+      b.pad(shots, index, row, 4);
+      burst($sformatf("pass %s, blocks %0d to %0d left free", b.pass_name(pass), pair - 1, pair + 1), shots,
+            b.holds_of(shots));
+    end
+    settle();
+    b.beyond_contract = 0;
+  endtask
+
   task automatic run_freelist();
-    int codes[$] = '{8'h11, 8'h12, 8'h13, 8'h14, 8'h17, 8'h6a};
+    int codes[$] = '{8'h11, 8'h12, 8'h13, 8'h14, 8'h17, 8'h30, 8'h6a};
     start_run(0, codes);
 
     // with every block free, one queue takes the blocks in order and links each to the next
@@ -1225,6 +1278,16 @@ module cps_splitter_tb;
         freed_pair(pass, first);
 
       // the sticky stall bit shows that the free list never ran empty
+      b.status_expect[1 + pass] = 0;
+      id = b.status_read(1);
+      ring_wait(id);
+    end
+
+    case_begin("exactly two neighbouring blocks left free, after a drain and after an allocation, at every place");
+    for (int pass = 0; pass < 2; pass++) begin
+      int id;
+      for (int pair = 0; pair < 64; pair += 2)
+        free_pair(pass, pair);
       b.status_expect[1 + pass] = 0;
       id = b.status_read(1);
       ring_wait(id);

@@ -1,0 +1,19 @@
+ECO_DIR = build/eco
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-copy
+
+# A hunk that needs fuzz is refused as well, since it would land on lines that the patch was not written against.
+eco-copy:
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)
+	cp -r rtl tb model $(ECO_DIR)/
+	@if [ -z "$(ECO_PATCHES)" ]; then echo "eco-copy: no patch in eco/"; exit 1; fi
+	@for patch_file in $(ECO_PATCHES); do \
+	    echo "eco-copy: applying $$patch_file"; \
+	    if ! patch -p1 -d $(ECO_DIR) --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	        < $$patch_file; then \
+	        echo "eco-copy: FAIL $$patch_file does not apply to the frozen sources"; \
+	        exit 1; \
+	    fi; \
+	done
