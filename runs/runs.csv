@@ -11,3 +11,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,loop_slack_ns,
 09,cdea9fb,post-route repair and whole sign-off (one clock slew miss),0.055,0,0.010,0,0,881218,0.548,08_stall_flags_and_signoff.rst
 10,see record,post-route repair; SIGNOFF PASS and own checks pass,0.054,0,0.010,0,0,881241,0.547,08_stall_flags_and_signoff.rst
 ct1,f618e2f with flow/clock_hub.tcl at 0.5 ohm/um (dropped),global route,-0.07,-0.38,0.026,0,,,0.762 (global route),09_clock_tree.rst
+11,f618e2f (clean clone),post-route repair; SIGNOFF PASS and own checks pass; repeats run 10 byte for byte,0.054,0,0.010,0,0,881241,0.547,10_clean_rebuild.rst
