@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the
-plan alone. A second review of the plan followed. Each row gives the failing case, its severity, the fix now in the
-specification and the bench run or flow run that covers it. Bench runs are named by their plusargs.
+plan alone. A second review of the plan followed, and row S5 came from a run of the ECO revision's testbench. Each row
+gives the failing case, its severity, the fix now in the specification and the bench run or flow run that covers it.
+Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -94,20 +95,20 @@ specification and the bench run or flow run that covers it. Bench runs are named
        issue unit.
      - ``test=progress``, issue pipeline model
    * - S2
-     - Under the ECO rule, with 59 blocks held by other queues and 5 free, a crossing character waits for six blocks, the
-       drain of its own queue cannot end while it holds a piece for that queue, and both passes hang.
+     - Under the ECO rule, with 58 blocks held by other queues and 6 free, a crossing character waits for seven blocks,
+       the drain of its own queue cannot end while it holds a piece for that queue, and both passes hang.
      - high
-     - The ECO revision's data preparation rule is that the fill shots pending from earlier shots fit in 58 blocks,
+     - The ECO revision's data preparation rule is that the fill shots pending from earlier shots fit in 57 blocks,
        counted as the Interface's block rule counts them, when each crossing character is accepted. Counted in whole
-       blocks, the rule still hangs. Both are in the issue pipeline model. The ECO is not built yet.
-     - issue pipeline model (waiting rule), ECO bench run (not built yet)
+       blocks, the rule still hangs. Both are in the issue pipeline model.
+     - issue pipeline model (waiting rule), ``test=eco_limit``, ``test=eco_hang``
    * - S3
      - The stall did not hold the issue unit, so a piece picked with no free block was cleared without a write and lost.
        Under the ECO the issue unit kept filing past the compare.
      - high
      - A mask bit is cleared only when its write is made, and nothing is written while the free list is empty. The ECO's
-       compare must also hold the first pick, the allocation and the character transfer (not built yet).
-     - ``test=freelist``, issue pipeline model
+       compare also holds the first pick, the allocation and the character transfer.
+     - ``test=freelist``, issue pipeline model, ``test=eco_other_pass``
    * - S4
      - During a full-rate stream no stall term gave a drain access to the merger, so fill shots waited for a gap in the
        input or a character was lost.
@@ -115,3 +116,13 @@ specification and the bench run or flow run that covers it. Bench runs are named
      - The output buffer takes a drained fill shot and a character in one edge, fill shot first, and the room term holds
        the pipeline before it overflows.
      - ``test=drain_priority``
+   * - S5
+     - The plan's ECO rule made a crossing character wait only while fewer than six blocks were free. With six free,
+       a character of 21 fill shots takes the last free block at its fifteenth fill shot, and its last six fill
+       shots, which need no new block, wait on the empty free list, because the issue unit files nothing while its
+       free list is empty.
+     - high
+     - A crossing character waits while fewer than seven blocks are free (58 or more in use) and is released in the
+       first cycle with 57 or fewer in use. The data preparation rule becomes 57 blocks. The issue pipeline model
+       cannot show the case, because at its size a character takes its last block with its last fill shot.
+     - ``test=eco_seven_free``, ``test=eco_wait,eco_drain``

@@ -1,9 +1,10 @@
 Integration notes
 =================
 
-Concertina-CPS is delivered as one hardened block, ``cps_splitter``, with a LEF abstract, Liberty views for the slow,
+Concertina-CPS is delivered as one hardened block, ``cps_splitter``, in two revisions: the base and the ECO revision,
+which the specification's chapter "ECO revision" describes. Each comes with a LEF abstract, Liberty views for the slow,
 typical and fast corners, the routed netlist, parasitics, the GDS and its constraints by mode. This chapter gives what
-the chip needs to place, connect and time it.
+the chip needs to place, connect and time either of them.
 
 Placement and pins
 ------------------
@@ -12,6 +13,28 @@ The block is a rectangle of 2392.32 by 1217.16 um with its long side east-west. 
 block on the west edge. The two pass streams and the progress strobes leave on the east edge, pass A above pass B,
 toward the deflection sequencer at the far corner beside the DAC drivers. The ring, clocks, resets and scan ports are on
 the south edge, in the hub's span. Pin layers are Metal2 to Metal5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - west
+     - ``shot_*``
+     - 74
+   * - east, upper half
+     - ``pass_a_*``
+     - 71
+   * - east, lower half
+     - ``pass_b_*``
+     - 71
+   * - south
+     - ``clk``, ``clk_ring``, ``rst_n``, ``rst_ring_n``, ``ring_*``, ``scan_*``, ``test_mode``
+     - 27
+
+The chip must not draw over the block on Metal1 to TopMetal1, which the abstract obstructs, and may use TopMetal2 only
+for its supply straps, as the section on feed points gives them. Rule TM2.bR then holds between the chip's straps.
 
 Timing budgets
 --------------
@@ -42,7 +65,8 @@ Timing budgets
 
 Budgets count from the mean clock arrival at the block's port registers. Every input is timed with an ``sg13g2_buf_4``
 driving it, and every output with 10 fF of load. ``clk`` and ``clk_ring`` are asynchronous, and the chip must not
-time paths between them. ``rst_n`` and ``rst_ring_n`` are asynchronous, each held low for at least 200 ns.
+time paths between them. ``rst_n`` and ``rst_ring_n`` are asynchronous, each held low for at least 200 ns, and are
+released through the block's own synchronizers, so the release takes effect only with the clock running.
 
 Power
 -----
@@ -89,7 +113,8 @@ outer two of each rail being the core ring's TopMetal1 sides, and the y position
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/views`` from the final database and fails when any of them is missing or
+``make views`` writes the views of each revision into ``build/views/base`` and ``build/views/eco`` from its final
+database and fails when any of them is missing or
 empty. It takes the parasitics of the last whole sign-off run, and stops unless that run judged the same database.
 
 .. list-table::
@@ -135,3 +160,18 @@ that the tester controls both resets. In shift mode both clocks run at 40 ns.
 
 The SRAMs' BIST ports are tied inactive. Their content is tested through the ring's OUTLINE access (outline banks) and
 through the queues in operation.
+
+Revisions
+---------
+
+The ECO revision has the ports, pins, outline, power grid and clock tree of the base, so the chip takes either one
+without change. It differs in behaviour and in registers.
+
+* Behaviour: a crossing character waits in front of its first fill shot while fewer than seven blocks are free in a
+  pass, and the data preparation keeps the fill shots pending from earlier shots within 57 blocks (the base: 64). The
+  status bit of a pass's free-list stall is also set by a wait.
+* Registers: each issue unit adds a seven-bit count of blocks in use, ``u_issue_a.used_blocks`` and
+  ``u_issue_b.used_blocks``. These 14 flops are scan flops stitched into existing chains, so chain lengths differ from
+  the base's (the ECO's sign-off run and ``make signoff`` give them).
+* Timing: each revision has its own views in ``build/views/base`` and ``build/views/eco``. The port budgets and the
+  clock arrivals at the port registers are those of the base in both.

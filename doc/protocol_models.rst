@@ -105,7 +105,7 @@ append start the queue anew.
    * - strobe list
      - 2
    * - reserve of the ECO's waiting rule
-     - 2 blocks, the worst case of one character at this size (6 at full size)
+     - 2 blocks, the worst case of one character at this size (7 at full size, one more than the worst case)
 
 .. list-table:: Properties of the pipeline model
    :header-rows: 1
@@ -138,6 +138,12 @@ append start the queue anew.
      - cover
    * - a free-list stall occurs and a fill shot is filed after it
      - covers, with ``CONTRACT`` 2 and the tail write rule
+
+The model's waiting rule reserves as many blocks as one character can take, which is enough at its size, since a
+character's second fill shot, which takes its last block, is also its last. At full size a character of 21 fill shots
+takes its sixth block at its fifteenth fill shot, and with only six blocks free its last six fill shots wait on the
+empty free list, so the ECO revision reserves seven (design review S5). The model cannot reach that case, and the
+ECO's bench covers it (``test=eco_seven_free``).
 
 Results
 -------
@@ -279,10 +285,10 @@ Bench cases).
 
 ``issue_pipeline.waiting_rule_base_contract``
    The ECO's waiting rule can hang within the 64-block contract. In the trace two of the three blocks hold fill shots
-   for subfield 3 (59 of 64 at full size), and a crossing character with more fill shots for subfield 3 waits in
-   front of its first fill shot because only one block is free, fewer than the reserve of two. The sequencer reaches
-   subfield 2 after that character was accepted. The drain of subfield 2 cannot end while the character is in the
-   issue unit, and the drain of subfield 3 that would free blocks waits behind it.
+   for subfield 3 (58 of 64 at full size), and a crossing character with more fill shots for subfield 3 waits in
+   front of its first fill shot because only one block is free, fewer than the reserve of two (seven at full size).
+   The sequencer reaches subfield 2 after that character was accepted. The drain of subfield 2 cannot end while the
+   character is in the issue unit, and the drain of subfield 3 that would free blocks waits behind it.
 
 ``issue_pipeline.waiting_rule_whole_blocks``
    The waiting rule's own contract must use the same corrected count. Counted in whole blocks, a partly read head block
@@ -322,13 +328,14 @@ is held low.
        (same slot, no fill shot), then the drain released, then a fill shot for A'' and its strobe
      - A's fill shot leaves in A's drain, A' sends nothing, A'' gets its own, and the splitter stays live
    * - ``waiting_rule_base_contract`` (ECO)
-     - 59 blocks of fill shots for a subfield E not yet reached, a crossing character, then the strobe of a subfield M
+     - 58 blocks of fill shots for a subfield E not yet reached, a crossing character, then the strobe of a subfield M
        before E
-     - the character waits and the drain of M does not end (the documented hang), and with 58 blocks the character
-       files every fill shot with no free-list stall
+     - the character waits and the drain of M does not end (the documented hang, ``test=eco_hang``), and with 57
+       blocks the character files every fill shot without a wait (``test=eco_limit``)
    * - ``waiting_rule_whole_blocks`` (ECO)
-     - as ``whole_block_contract``, with 58 blocks counted in whole blocks before the crossing character
-     - the hang, and none with 58 blocks by the corrected count
+     - A's drain reads A's one fill shot after four for A' were filed behind it, then 56 blocks for E, so that E
+       and A' count 57 blocks in whole blocks and hold 58
+     - the hang (``test=eco_hang``), and none with 55 blocks for E, 57 by the corrected count (``test=eco_limit``)
    * - cover
      - a strobe for subfield E one edge after the acceptance of a character with a fill shot for E
      - that fill shot leaves in the drain of E
@@ -359,8 +366,11 @@ The writer of the pipeline model had to decide the following.
 * A drain reads entries before its end is known. All entries in the queue then belong to shots ahead of its strobe,
   because the issue unit takes shots in order.
 * A drain whose end is empty ends one edge after it becomes active.
-* The ECO's waiting rule holds the first fill shot only. The character still goes to the merger in its first F cycle,
-  and the reserve is compared with the free blocks whatever the character needs.
+* The ECO's waiting rule compares the reserve with the free blocks whatever the character needs, and holds the
+  character's first fill shot and its block allocation until enough blocks are free. The ECO revision of the
+  specification also keeps the character in P and hands it to the merger only in the cycle in which the wait ends.
+  The model hands it over at its first F edge, as in the base. Nothing that the model checks depends on that cycle,
+  since it leaves out the output buffer and a crossing shot leaves the issue unit only with its last fill shot.
 * Progress is checked by assertions rather than by Rumur's liveness property, which exceeded five minutes at this size.
   After the last strobe the model has no inputs left, so an edge at which nothing moves repeats for ever.
 
@@ -390,8 +400,8 @@ ones that the counterexamples break.
    contract. If a fill shot that needs no new block is filed even while the free list is empty, 64 blocks are enough
    (``issue_pipeline.tail_write_rule``). The models check the scaled form, n + ``SLOTS`` − 1 fill shots in whole
    blocks of ``SLOTS``, in ``BLOCKS`` − 1 or ``BLOCKS`` blocks.
-#. Under the ECO's waiting rule, the fill shots pending from earlier shots, counted as in rule 4, fit in 58 blocks
-   when each crossing character is accepted. No free-list stall then occurs, and no other block contract is needed
-   (``issue_pipeline.waiting_rule``).
+#. Under the ECO's waiting rule, the fill shots pending from earlier shots, counted as in rule 4, fit in 57 blocks
+   (64 less the reserve of seven) when each crossing character is accepted. No free-list stall then occurs, and no
+   other block contract is needed (``issue_pipeline.waiting_rule``).
 #. Beyond the contract the pipeline can hang even when the sequencer has sent every strobe, because the active drain
    waits for a shot that the free-list stall holds while the blocks belong to drains behind it. No strobe ends it.

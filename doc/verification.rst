@@ -48,7 +48,9 @@ a random state and loads over the ring the outlines that it uses, because the ou
        dropped
      - R2, S1
    * - ``test=freelist``
-     - queues filled to the block rule, then beyond it, with the sticky status bit read over the ring
+     - queues filled to the block rule, then beyond it, with the sticky status bit read over the ring, two blocks freed
+       at each place of a full pass, and exactly two neighbouring blocks left free after a drain and after an
+       allocation at every place
      - R3, S3
    * - ``test=ring``
      - reset values, outline and configuration loads and read-back, refused values and addresses, disabling a running
@@ -58,6 +60,13 @@ a random state and loads over the ring the outlines that it uses, because the ou
      - each reset alone and both together in mid-traffic and in each cycle of a ring transfer, with a shot, a strobe
        or a ring frame in the first cycle after release
      - R7
+
+Sign-off's mutant 22 (``two[2 * i] || two[2 * i + 1]`` stuck at 0) sits in the node of
+``u_issue_a.summary_allocated`` that covers blocks 28 to 31. It changes the free-block summary only when the blocks
+left free by an allocation are a neighbouring pair inside that node and nothing else. The earlier free-map case freed
+two blocks of a pass that held 63, so block 63 stayed free beside the pair, the top of the summary saw two free blocks
+either way, and the mutant survived sign-off's run. The case that leaves exactly one neighbouring pair free, after a
+drain and again after an allocation, at every place in both passes, catches it.
 
 Own checks
 ----------
@@ -111,3 +120,91 @@ kit's models otherwise let a flop behind more tree buffers take the new value in
 netlist run is two-state and starts from zero. They check function
 only. Setup and hold are sign-off's. The scan shift simulation holds ``test_mode`` and ``scan_en`` high and shifts a
 pattern longer than any chain, so it sees neither capture nor a missing lockup latch inside the main domain.
+
+ECO revision
+------------
+
+The ECO revision's RTL and testbench changes are the patches in ``eco/``, which ``make eco-copy`` applies to copies of
+``rtl/``, ``tb/`` and ``model/`` in ``build/eco``. ``eco/design.json`` names that copy and defines ``CPS_ECO``, which
+alone selects the bench's ECO behaviour. The model then makes a crossing character wait while 58 or more blocks of its
+pass are in use, and the bench holds the stimulus to the ECO's data preparation rule of 57 blocks from earlier shots,
+counted by the Interface's block rule at each crossing character's acceptance. Without the define the patched bench
+runs the base and passes every base run on the base RTL. A run may name several tests, separated by commas, so that
+the ECO's configuration keeps to twelve runs. Each test of such a run starts with its own resets.
+
+Waits and releases are checked to the edge. While a character waits, the three shots behind it are taken and the
+fourth is not, and the character does not reach its pass. A block returns at the edge after the read decision of its
+last entry, and the cycle after that edge is the character's first F cycle, so the fourth shot is taken two edges after
+that read decision. The bench measures the read decision's distance from the port with a character whose fill shot is
+drained at once, and counts on from the first fill shot of the drain that returns the block, since a drain alone reads
+one entry per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+     - Review findings
+   * - ``test=eco_wait,eco_drain``
+     - a character with 58 and with 59 blocks in use, waiting from its first F cycle and released in the first cycle
+       with 57, by one returned block and by the second of two, a drain of 57 blocks that releases it with its first
+       block while a drain in the other pass releases nothing, and the same release with the port not ready and the
+       output buffer filled by the drain
+     - S5
+   * - ``test=eco_seven_free``
+     - characters of 1, 3 and 21 fill shots with 57 blocks in use, in one pass and in both, holding the intake exactly
+       as in the base, the 21 fill shots taking six blocks and leaving one free, and non-crossing shots then unheld
+     - S5
+   * - ``test=eco_free_map``
+     - queues linked two and three blocks apart and drained through their links, and six blocks beside block 63 left
+       free at places from 0 to 56 and taken by 21 fill shots without a wait
+     -
+   * - ``test=eco_limit``
+     - no wait with 57 blocks for a subfield not yet reached, then a character of 1 or 21 fill shots and the strobe of
+       its fill subfield, and none with 57 blocks by the block rule that include a partly read head block
+     - S2
+   * - ``test=eco_hang``
+     - the specified hang with 58 blocks for that subfield, and with 57 in whole blocks and 58 in use, ended by
+       ``rst_n``
+     - S2
+   * - ``test=eco_other_pass``
+     - one pass waits while the other files its fill shot and sends its character at the first F edge, a character
+       crossing only in the other pass does not wait, and both passes wait and are released one after the other
+     - S3
+   * - ``test=eco_status``
+     - the free-list status bit is set by a wait and set again while the wait lasts, and stays clear at 57 blocks
+     -
+
+``test=eco_hang`` passes when it sees the hang that the ECO revision states: the character waits for 2,000 cycles, no
+fill shot of its pass leaves and the status bit is set. Only ``rst_n`` ends it, and traffic then goes on. The base run
+``test=freelist`` is not one of the ECO's runs, because its cases go beyond the ECO's block rule, and
+``test=eco_free_map`` takes its place.
+
+The issue pipeline model checks the waiting rule at its own size, where a character takes its last block with its last
+fill shot. It cannot show that six free blocks are not enough, which ``test=eco_seven_free`` shows at full size.
+
+Sign-off's mutant run on the ECO copy catches 29 of 30 mutants and 17 of 20 in control logic, against bars of 26 and
+14. ``test=eco_free_map`` catches mutant 30, a stuck bit of the link of block 37 in pass A, which needs block 37
+linked to a block whose bit 3 is set. These stay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why it stays
+   * - 22
+     - ``two[2 * i] || two[2 * i + 1]`` stuck at 0 in the node of ``u_issue_a.summary_allocated`` for blocks 28 to 31
+     - The ECO revision never allocates block 63, because a character starts with at most 57 blocks in use and takes
+       at most six. Block 63 is then free beside any pair in blocks 28 to 31, and the top of the summary sees two free
+       blocks either way.
+   * - 104
+     - the same term inverted in ``u_issue_a.summary``
+     - It changes the summary only while blocks 0 to 31 are all in use and block 63 alone is free, and in that state
+       the ECO revision allocates nothing until a block returns.
+   * - 100
+     - ``u_clipper.o_valid`` stuck at 1 in ``end else if (advance) begin``
+     - No case was found. The port traces of all twelve runs are identical cycle for cycle to the unmutated design's.
+   * - 102
+     - ``u_issue_a.hold_any`` inverted
+     - No case was found. The port traces of all twelve runs are identical cycle for cycle to the unmutated design's.

@@ -32,8 +32,9 @@
     "timescale": "1ns/1ps",
     "defines": ["CPS_ECO"],
     "plusargs": ["+test=workload", "+test=crossing,outlines +clip_lanes=7", "+test=dose,backpressure,drain_priority",
-                 "+test=progress", "+test=ring,reset_main,reset_ring,reset_both", "+test=eco_wait", "+test=eco_six",
-                 "+test=eco_drain", "+test=eco_limit", "+test=eco_hang", "+test=eco_other_pass", "+test=eco_status"]
+                 "+test=progress", "+test=ring,reset_main,reset_ring,reset_both", "+test=eco_wait,eco_drain",
+                 "+test=eco_seven_free", "+test=eco_free_map", "+test=eco_limit", "+test=eco_hang",
+                 "+test=eco_other_pass", "+test=eco_status"]
   },
   "spec": "doc/specification.rst",
   "model": "build/eco/model/cps_model.sv",
