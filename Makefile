@@ -1,12 +1,14 @@
 SIGNOFF_CONFIG = signoff/cps_splitter.toml
-SIGNOFF_CORES ?= 8
+# two sign-off runs go side by side
+SIGNOFF_CORES ?= 7
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 PYTHON_EXE ?= python3
 
 include flow/flow.mk
+include eco/eco.mk
 
-.PHONY: all ci bench trace early model reset-x views signoff selftest clean
+.PHONY: all ci bench trace early model reset-x views views-revision signoff selftest clean
 
 all: flow-place
 
@@ -31,29 +33,47 @@ model:
 reset-x:
 	scripts/reset_x_check.sh
 
+# revisions: the base, repaired after routing, and the ECO applied to that database
+REVISION ?= base
+base_RESULTS = $(FLOW_REPAIR_RESULTS)
+base_CONFIG = signoff/cps_splitter.toml
+base_SIGNOFF_OUT = build/signoff/full
+base_STITCH_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/cps_splitter/base/3_1_place_gp_skip_io.log
+base_RTL = rtl
+eco_RESULTS = $(FLOW_ECO_RESULTS)
+eco_CONFIG = signoff/cps_splitter_eco.toml
+eco_SIGNOFF_OUT = build/signoff/eco
+eco_STITCH_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/cps_splitter/eco_edit/eco.log
+eco_RTL = build/eco/rtl
+
 # hand-off views
-SIGNOFF_OUT = build/signoff/full
-VIEWS_DIR = build/views
+SIGNOFF_OUT = $($(REVISION)_SIGNOFF_OUT)
+VIEWS_RESULTS = $($(REVISION)_RESULTS)
+VIEWS_DIR = build/views/$(REVISION)
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS = cps_splitter.gds cps_splitter.lef cps_splitter.v cps_splitter_power.v cps_splitter_func.sdc \
     cps_splitter_shift.sdc $(foreach corner,$(VIEWS_CORNERS),cps_splitter_$(corner).lib cps_splitter_$(corner).spef)
 VIEWS_OUT = $(abspath $(VIEWS_DIR))
 VIEWS_SPEF = $(abspath $(SIGNOFF_OUT))/parasitics
 VIEWS_RUN = $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl LOG_DIR=$(VIEWS_OUT)/logs \
-    VIEWS_ODB=$(abspath $(FLOW_REPAIR_RESULTS)/6_final.odb)
+    VIEWS_ODB=$(abspath $(VIEWS_RESULTS)/6_final.odb)
+
+views:
+	$(MAKE) --no-print-directory views-revision REVISION=base
+	$(MAKE) --no-print-directory views-revision REVISION=eco
 
 # The views carry sign-off's extracted parasitics, so sign-off must have judged this very database. Each corner's
 # timing model is written in a session of its own, since with several corners loaded the fast model gets the slow
 # clock-to-output, and from constraints without a driving cell on the clock ports.
-views:
+views-revision:
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
 	python3 -c "import hashlib, json, sys; \
 	    digest = hashlib.sha256(open(sys.argv[1], 'rb').read()).hexdigest(); \
 	    judged = json.load(open(sys.argv[2]))['inputs'].get(sys.argv[1]); \
 	    sys.exit(None if judged == digest else 'views: ' + sys.argv[2] + ' judged another ' + sys.argv[1])" \
-	    $(FLOW_REPAIR_RESULTS)/6_final.odb $(SIGNOFF_OUT)/report.json
-	cp $(FLOW_REPAIR_RESULTS)/6_final.gds $(VIEWS_DIR)/cps_splitter.gds
+	    $(VIEWS_RESULTS)/6_final.odb $(SIGNOFF_OUT)/report.json
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/cps_splitter.gds
 	for corner in $(VIEWS_CORNERS); do \
 	    cp $(VIEWS_SPEF)/$$corner.spef $(VIEWS_DIR)/cps_splitter_$$corner.spef || exit 1; \
 	done
@@ -74,18 +94,19 @@ views:
 	    VIEWS_LIBERTY=$(VIEWS_OUT)/cps_splitter_fast_1p32V_m40C.lib
 	@missing=$$(for view in $(VIEWS); do [ -s $(VIEWS_DIR)/$$view ] || echo $$view; done); \
 	if [ -n "$$missing" ]; then echo "views: missing or empty:" $$missing; exit 1; fi; \
-	echo "views: $(words $(VIEWS)) views in $(VIEWS_DIR)"
+	echo "views: $(words $(VIEWS)) views of the $(REVISION) revision in $(VIEWS_DIR)"
 
 # Each step of signoff and selftest runs even when an earlier one fails, and leaves its log and exit status in
 # STEP_LOGS. The summary gives a line for each step, with the last line of its log, and fails if any step failed.
 define step
 	@{ $(2); echo $$? > $(STEP_LOGS)/$(1).status; } 2>&1 | tee $(STEP_LOGS)/$(1).log
 endef
+quiet_step = { $(2); echo $$? > $(STEP_LOGS)/$(1).status; } > $(STEP_LOGS)/$(1).log 2>&1
 define step_summary
 	@failed=0; for name in $(1); do \
 	    status=$$(cat $(STEP_LOGS)/$$name.status 2>/dev/null); \
 	    if [ "$$status" = 0 ]; then verdict=pass; else verdict=FAIL; failed=1; fi; \
-	    printf '%-5s %-15s %s\n' $$verdict $$name "$$(tail -n 1 $(STEP_LOGS)/$$name.log)"; \
+	    printf '%-5s %-22s %s\n' $$verdict $$name "$$(tail -n 1 $(STEP_LOGS)/$$name.log)"; \
 	done; exit $$failed
 endef
 
@@ -94,35 +115,50 @@ STEP_OPENROAD = LOG_DIR=$(abspath $(STEP_LOGS))/openroad
 
 # SIGNOFF OPEN exits 0 but is no sign-off, so the step passes on PASS alone.
 signoff_passed = python3 -c "import json, sys; sys.exit(json.load(open(sys.argv[1]))['verdict'] != 'PASS')" \
-    $(SIGNOFF_OUT)/report.json
-signoff_run = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) && $(signoff_passed)
+    $($(1)_SIGNOFF_OUT)/report.json
+signoff_run = signoff run $($(1)_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $($(1)_SIGNOFF_OUT) && \
+    $(call signoff_passed,$(1))
 utilization_check = $(FLOW_ORFS) run $(STEP_OPENROAD) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
-    RUN_LOG_NAME_STEM=check_utilization FLOORPLAN_ODB=$(FLOW_FLOORPLAN_ODB) \
-    CHECK_ODB=$(abspath $(FLOW_REPAIR_RESULTS)/6_final.odb)
-loop_slack = $(FLOW_ORFS) run $(STEP_OPENROAD) RUN_SCRIPT=$(CURDIR)/scripts/loop_slack.tcl RUN_LOG_NAME_STEM=loop_slack \
-    LOOP_ODB=$(abspath $(FLOW_REPAIR_RESULTS)/6_final.odb) LOOP_SDC=$(CURDIR)/constraints/cps_splitter_func.sdc \
-    LOOP_LIBS='$$(SLOW_LIB_FILES)' LOOP_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef && \
+    RUN_LOG_NAME_STEM=check_utilization_$(1) FLOORPLAN_ODB=$(FLOW_FLOORPLAN_ODB) \
+    CHECK_ODB=$(abspath $($(1)_RESULTS)/6_final.odb)
+loop_slack = $(FLOW_ORFS) run $(STEP_OPENROAD) RUN_SCRIPT=$(CURDIR)/scripts/loop_slack.tcl \
+    RUN_LOG_NAME_STEM=loop_slack_$(1) LOOP_ODB=$(abspath $($(1)_RESULTS)/6_final.odb) \
+    LOOP_SDC=$(CURDIR)/constraints/cps_splitter_func.sdc LOOP_LIBS='$$(SLOW_LIB_FILES)' \
+    LOOP_SPEF=$(abspath $($(1)_SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef && \
     awk -v limit=$(LOOP_SLACK_LIMIT) '/^loop_slack_ns / { slack = $$2 } \
     END { if (slack == "") { print "loop slack: no figure in the log"; exit 1 } \
-    printf "loop slack %s ns, at least %s ns\n", slack, limit; exit slack < limit }' $(STEP_LOGS)/openroad/loop_slack.log
-SIGNOFF_STEPS = signoff scan_shift reset_x clock_tree topmetal2 utilization loop_slack workload_trace views
+    printf "loop slack %s ns, at least %s ns\n", slack, limit; exit slack < limit }' \
+    $(STEP_LOGS)/openroad/loop_slack_$(1).log
 
-# sign-off of the design rebuilt to GDS, with the project's own checks
+# the project's own checks of one revision
+define own_checks
+	$(call step,scan_shift_$(1),SCAN_OUT=$(CURDIR)/build/scan/$(1) scripts/scan_shift.sh $($(1)_RESULTS)/6_final.v \
+	    $($(1)_STITCH_LOG))
+	$(call step,reset_x_$(1),RTL_DIR=$($(1)_RTL) RESET_X_OUT=build/reset_x/$(1) scripts/reset_x_check.sh)
+	$(call step,clock_tree_$(1),scripts/clock_tree_report.sh $($(1)_RESULTS)/6_final.odb \
+	    $($(1)_SIGNOFF_OUT)/parasitics build/signoff/clock_$(1))
+	$(call step,topmetal2_$(1),$(PYTHON_EXE) scripts/topmetal2_check.py $($(1)_RESULTS)/6_final.gds cps_splitter)
+	$(call step,utilization_$(1),$(call utilization_check,$(1)))
+	$(call step,loop_slack_$(1),$(call loop_slack,$(1)))
+	$(call step,workload_trace_$(1),WORKLOAD_TRACE_OUT=build/trace/$(1) \
+	    scripts/workload_trace.sh check-netlist $($(1)_RESULTS)/6_final.v)
+	$(call step,views_$(1),$(MAKE) --no-print-directory views-revision REVISION=$(1))
+endef
+SIGNOFF_STEPS = signoff_base signoff_eco $(foreach revision,base eco,$(addsuffix _$(revision),scan_shift reset_x \
+    clock_tree topmetal2 utilization loop_slack workload_trace views))
+
+# Both revisions rebuilt to GDS, both sign-off runs side by side, then the project's own checks of each.
 signoff: STEP_LOGS = build/signoff/steps
-signoff: flow-repair
+signoff: flow-repair flow-eco
 	@rm -rf $(STEP_LOGS)
 	@mkdir -p $(STEP_LOGS)
-	$(call step,signoff,$(signoff_run))
-	$(call step,scan_shift,scripts/scan_shift.sh $(FLOW_REPAIR_RESULTS)/6_final.v \
-	    $(FLOW_WORK)/logs/ihp-sg13g2/cps_splitter/base/3_1_place_gp_skip_io.log)
-	$(call step,reset_x,scripts/reset_x_check.sh)
-	$(call step,clock_tree,scripts/clock_tree_report.sh $(FLOW_REPAIR_RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics \
-	    build/signoff/clock)
-	$(call step,topmetal2,$(PYTHON_EXE) scripts/topmetal2_check.py $(FLOW_REPAIR_RESULTS)/6_final.gds cps_splitter)
-	$(call step,utilization,$(utilization_check))
-	$(call step,loop_slack,$(loop_slack))
-	$(call step,workload_trace,scripts/workload_trace.sh check-netlist $(FLOW_REPAIR_RESULTS)/6_final.v)
-	$(call step,views,$(MAKE) --no-print-directory views)
+	@echo "signoff: the base and the ECO revision side by side, logs in $(STEP_LOGS)"
+	@$(call quiet_step,signoff_base,$(call signoff_run,base)) & \
+	    $(call quiet_step,signoff_eco,$(call signoff_run,eco)) & \
+	    wait
+	@tail -n 2 $(STEP_LOGS)/signoff_base.log $(STEP_LOGS)/signoff_eco.log
+	$(call own_checks,base)
+	$(call own_checks,eco)
 	$(call step_summary,$(SIGNOFF_STEPS))
 
 # each own check on the bad inputs that it must reject
