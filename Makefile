@@ -8,7 +8,7 @@ PYTHON_EXE ?= python3
 include flow/flow.mk
 include eco/eco.mk
 
-.PHONY: all ci bench trace early model reset-x views views-revision signoff selftest clean
+.PHONY: all ci bench trace early model reset-x views views-revision signoff release checks selftest clean
 
 all: flow-place
 
@@ -160,6 +160,21 @@ signoff: flow-repair flow-eco
 	$(call own_checks,base)
 	$(call own_checks,eco)
 	$(call step_summary,$(SIGNOFF_STEPS))
+
+# The release bars on both revisions, once make signoff has built them and recorded their figures. Sign-off takes
+# --release and --record only in runs of their own.
+release:
+	signoff run $(base_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release_base
+	signoff run $(eco_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release_eco
+
+# the own checks of one revision alone, after its sign-off run (for example REVISION=eco)
+checks: STEP_LOGS = build/signoff/steps_$(REVISION)
+checks:
+	@rm -rf $(STEP_LOGS)
+	@mkdir -p $(STEP_LOGS)
+	$(call own_checks,$(REVISION))
+	$(call step_summary,$(addsuffix _$(REVISION),scan_shift reset_x clock_tree topmetal2 utilization loop_slack \
+	    workload_trace views))
 
 # each own check on the bad inputs that it must reject
 SELFTEST_STEPS = workload_trace scan_shift clock_tree topmetal2 flow_cases
