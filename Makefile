@@ -110,7 +110,9 @@ define step_summary
 	done; exit $$failed
 endef
 
-LOOP_SLACK_LIMIT = 0.5
+# The base keeps 0.5 ns of the loop for the ECO's counter and compare (design review R10), and the ECO spends it.
+base_LOOP_SLACK_LIMIT = 0.5
+eco_LOOP_SLACK_LIMIT = 0.0
 STEP_OPENROAD = LOG_DIR=$(abspath $(STEP_LOGS))/openroad
 
 # SIGNOFF OPEN exits 0 but is no sign-off, so the step passes on PASS alone.
@@ -125,7 +127,7 @@ loop_slack = $(FLOW_ORFS) run $(STEP_OPENROAD) RUN_SCRIPT=$(CURDIR)/scripts/loop
     RUN_LOG_NAME_STEM=loop_slack_$(1) LOOP_ODB=$(abspath $($(1)_RESULTS)/6_final.odb) \
     LOOP_SDC=$(CURDIR)/constraints/cps_splitter_func.sdc LOOP_LIBS='$$(SLOW_LIB_FILES)' \
     LOOP_SPEF=$(abspath $($(1)_SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef && \
-    awk -v limit=$(LOOP_SLACK_LIMIT) '/^loop_slack_ns / { slack = $$2 } \
+    awk -v limit=$($(1)_LOOP_SLACK_LIMIT) '/^loop_slack_ns / { slack = $$2 } \
     END { if (slack == "") { print "loop slack: no figure in the log"; exit 1 } \
     printf "loop slack %s ns, at least %s ns\n", slack, limit; exit slack < limit }' \
     $(STEP_LOGS)/openroad/loop_slack_$(1).log

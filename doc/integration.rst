@@ -171,7 +171,7 @@ without change. It differs in behaviour and in registers.
   pass, and the data preparation keeps the fill shots pending from earlier shots within 57 blocks (the base: 64). The
   status bit of a pass's free-list stall is also set by a wait.
 * Registers: each issue unit adds a seven-bit count of blocks in use, ``u_issue_a.used_blocks`` and
-  ``u_issue_b.used_blocks``. These 14 flops are scan flops stitched into existing chains, so chain lengths differ from
-  the base's (the ECO's sign-off run and ``make signoff`` give them).
+  ``u_issue_b.used_blocks``. These 14 flops are scan flops stitched into existing chains, so chains 3, 4 and 5 hold 749,
+  754 and 752 flops against 747 in the base, and the other chains keep the base's lengths (747, and 60 on chain 8).
 * Timing: each revision has its own views in ``build/views/base`` and ``build/views/eco``. The port budgets and the
   clock arrivals at the port registers are those of the base in both.

@@ -133,7 +133,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
         set net [[[$scd getInst] findITerm Q] getNet]
     }
     if {[llength $scan_chain($index)] != $chain_length($index)} {
-        utl::error FLW 981 "scan chain $index has [llength $scan_chain($index)] flops, the stitch log $chain_length($index)"
+        utl::error FLW 981 "scan chain $index has [llength $scan_chain($index)] flops, the stitch log says\
+            $chain_length($index)"
     }
 }
 
@@ -222,8 +223,8 @@ set reserve_wait(a) [find_net u_issue_a.reserve_wait]
 set reserve_wait(b) [find_net u_issue_b.reserve_wait]
 
 # Every reader of a held register but the scan chain and the cones now reads a gate of the register and the wait,
-# and where a release is given, that gate AND NOT the release. The gates stand beside the register and take over
-# the register's net, so the loads keep their wires.
+# and where a release is given, that gate AND NOT the release. The gates take over the register's net, so the
+# readers keep their wires.
 proc gate_readers {register control function {release ""}} {
     global block db added held_registers
     set inst [find_inst $register]
@@ -281,8 +282,24 @@ proc gate_readers {register control function {release ""}} {
         lappend gates $gate
         touch $release
     }
+    # The gates stand at the median of the readers, so that a port's path crosses the block on the wait's buffered
+    # net rather than on the gate's own.
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs]} {
+        set middle [expr {[llength $xs] / 2}]
+        set location [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
+    } else {
+        set location [$inst getLocation]
+    }
     foreach gate $gates {
-        $gate setLocation {*}[$inst getLocation]
+        $gate setLocation {*}$location
         $gate setPlacementStatus PLACED
         lappend added $gate
     }
@@ -639,8 +656,7 @@ dict for {name net} $touched {
 # Delay cells would serve as buffers here (a dlygate4sd3 buffered a loop register's fanout at 1.8 ns).
 set_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_dlygate*}]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
-    -max_passes 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -max_passes 10
 report_worst_slack -max -digits 3
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
@@ -707,6 +723,14 @@ while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas
     detailed_route {*}$route_args
     incr rounds
+}
+
+# The cells that the ECO added, antenna diodes too, carry a property, by which the repair after routing tells them
+# from the base's.
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        odb::dbBoolProperty_create $inst eco_cell 1
+    }
 }
 
 filler_placement $::env(FILL_CELLS)

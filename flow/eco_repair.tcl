@@ -38,12 +38,41 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 
+# Nets that the repair creates have no extracted wires. Each gets the capacitance of its bounding box's half
+# perimeter at the slow corner's wire capacitance, so that a new buffer is not judged by its pins alone.
+set existing [dict create]
+foreach net [$block getNets] {
+    dict set existing [$net getName] 1
+}
+proc load_new_nets {} {
+    global block existing
+    foreach net [$block getNets] {
+        if {[dict exists $existing [$net getName]] || [$net getSigType] ne "SIGNAL"} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {[llength $xs] < 2} continue
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set length [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+        set_load [expr {$length * 1.73072e-4 * 1.12}] [get_nets [$net getName]]
+    }
+}
+
 # New nets have no extracted wires, so the smallest buffers are kept off them, as in the repair stage. Delay cells
 # serve hold alone: as a fanout buffer, a dlygate4sd3 put 1.8 ns onto a loop register's net.
 set_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_dlygate*}]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -max_passes 10
+load_new_nets
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -max_passes 10
+load_new_nets
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -max_passes 10
 unset_dont_use [get_lib_cells */sg13g2_dlygate*]
+load_new_nets
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -75,6 +104,7 @@ foreach inst [$block getInsts] {
     set nets [connections $inst]
     if {![dict exists $before $name]} {
         incr added
+        odb::dbBoolProperty_create $inst eco_cell 1
     } elseif {[dict get $before $name] ne $now} {
         incr resized [expr {[lindex [dict get $before $name] 0] ne [lindex $now 0]}]
         incr moved [expr {[lrange [dict get $before $name] 1 end] ne [lrange $now 1 end]}]

@@ -210,7 +210,7 @@ flow-eco: flow-eco-synth $(if $(filter $(FLOW_ECO_BASE_WORK),$(FLOW_WORK)),flow-
 	    $(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair \
 	        ECO_ODB=$(abspath $(FLOW_ECO_EDIT_RESULTS)/6_final.odb) \
 	        ECO_PARASITICS=$(abspath $(FLOW_ECO_EXTRACTION))/parasitics \
-	        ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_HOLD_MARGIN=0.03 || exit 1; \
+	        ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=0.2 ECO_HOLD_MARGIN=0.03 || exit 1; \
 	    [ -f $(FLOW_ECO_RESULTS)/6_1_fill.odb ] || { echo "flow: the ECO repair wrote no database"; exit 1; }; \
 	    cp $(FLOW_ECO_BASE_RESULTS)/6_final.sdc $(FLOW_ECO_RESULTS)/6_1_fill.sdc; \
 	    cp $(FLOW_ECO_BASE_RESULTS)/6_final.sdc $(FLOW_ECO_RESULTS)/6_final.sdc; \

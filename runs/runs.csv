@@ -12,3 +12,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,loop_slack_ns,
 10,see record,post-route repair; SIGNOFF PASS and own checks pass,0.054,0,0.010,0,0,881241,0.547,08_stall_flags_and_signoff.rst
 ct1,f618e2f with flow/clock_hub.tcl at 0.5 ohm/um (dropped),global route,-0.07,-0.38,0.026,0,,,0.762 (global route),09_clock_tree.rst
 11,f618e2f (clean clone),post-route repair; SIGNOFF PASS and own checks pass; repeats run 10 byte for byte,0.054,0,0.010,0,0,881241,0.547,10_clean_rebuild.rst
+R-base,c920450 (base of run 11),signoff run --release on run 11's database; SIGNOFF PASS,0.054,0,0.010,0,0,881241,0.547,10_clean_rebuild.rst
+E1,5ca9b7c,ECO on run 11's base (make signoff in the clean clone; sign-off in build/signoff/eco_phys); setup and frozen placement fail,-0.598,,0.060,0,,,,11_eco.rst
+E2,5ca9b7c with the stage's second revision,ECO whole sign-off (R-eco); setup fails,-0.164,,0.0135,0,0,884440,,11_eco.rst
+E3,see 11_eco.rst,ECO whole sign-off (R-eco3); only shot_ready misses,-0.125,,0.0134,0,0,884549,0.168,11_eco.rst
