@@ -6,7 +6,7 @@ The ECO revision is applied by ``make flow-eco`` to run 11's repaired database (
 each stall copy, the intake's ready and the issue units' ``fresh`` and ``free_any``, changes ``fresh``'s D input,
 makes the 14 new flops scan flops in existing chains on existing clock leaves, and routes the touched nets.
 ``flow/eco_repair.tcl`` then repairs the result against sign-off's extraction of it, with only the ECO's cells free to
-change, and routes again what it touched. Three attempts were judged by a whole ``signoff run`` of
+change, and routes again what it touched. Four attempts were judged by a whole ``signoff run`` of
 ``signoff/cps_splitter_eco.toml`` (out ``build/signoff/eco``, or ``eco_phys`` for the first).
 
 .. list-table::
@@ -35,6 +35,12 @@ change, and routes again what it touched. Three attempts were judged by a whole 
      - 163 / 16
      - -0.125 ns, ``u_issue_b.used_blocks[1]`` to ``shot_ready``
      - none
+   * - 4
+     - the repair after routing may also resize the base's cells on the ECO's paths, since holding it to the ECO's
+       own cells stopped the resizer (RSZ-3006, ODB-0373); commit 6f15f03
+     - 162 / 6 (11 resized)
+     - +0.084 ns; ``shot_ready`` +0.183 ns
+     - none
 
 Equivalence with the resynthesized ECO RTL passed in every attempt, as did DRC, LVS, antenna, the bench on the ECO
 copy, coverage (100% of lines, 98.35% of branches) and mutants (29 of 30, 17 of 20).
@@ -57,13 +63,19 @@ repair's figure and sign-off's to within 0.2 ns.
 cells added and moved together, which the goal ``eco_cells_added_or_moved`` holds to 300, so placement left the kept
 list.
 
-Open
-----
+Result
+------
 
-``shot_ready`` stays 0.125 ns short, listed in ``signoff/pending``. A fix would register the wait once more near the
-intake (one flop fed from the counters' next state) or move the intake's ready gate ahead of its output buffer; both
-change the ECO's RTL and were not tried. The loop closes with the counter and compare in it: +0.168 ns at the slow
-corner (``scripts/loop_slack.tcl`` on attempt 3), against 0.547 ns in the base.
+Attempt 4 gives ``SIGNOFF PASS cps_splitter-eco: 30 passed; not applicable: rebuilt, levels, faults, record`` (run R-eco4, out ``build/signoff/eco``, with ``--record``). Its hold slack at the fast
+corner is +0.013 ns, and the loop closes at +0.333 ns with the counter and compare in it (``scripts/loop_slack.tcl``,
+slow corner, routed), against 0.547 ns in the base. The own checks of ``make checks REVISION=eco`` gave a pass for scan shift, four-state reset, clock tree, TopMetal2, utilization, loop slack and the workload trace; views failed in that step only because sign-off had not yet written its report, and ``make views-revision REVISION=eco`` then wrote all 12 views.
 
-Attempt 3's edit database came from ``flow/eco.tcl`` as it stood before its last change, which moved the marking of
-the ECO's cells after antenna repair. The committed stage was not run again from ``make`` after that change.
+Not covered
+-----------
+
+Attempt 4 was built by ``make flow-eco`` in a trial work folder with the base taken from ``build/flow`` (run 10's
+folder, byte for byte run 11's database) and a copy of the ECO sources equal in content to ``make eco-copy``'s. One
+error message of ``flow/eco.tcl`` was rewrapped after it started, which changes no behaviour. No ``make signoff`` of
+both revisions from one clean checkout was run with the final ECO scripts. ``[frozen]`` does not keep the base's
+placement whole, so the macros' places rest on the ``macros`` check against the floorplan, and the six moved cells on
+the goal of 300 cells added or moved.

@@ -16,3 +16,4 @@ R-base,c920450 (base of run 11),signoff run --release on run 11's database; SIGN
 E1,5ca9b7c,ECO on run 11's base (make signoff in the clean clone; sign-off in build/signoff/eco_phys); setup and frozen placement fail,-0.598,,0.060,0,,,,11_eco.rst
 E2,5ca9b7c with the stage's second revision,ECO whole sign-off (R-eco); setup fails,-0.164,,0.0135,0,0,884440,,11_eco.rst
 E3,see 11_eco.rst,ECO whole sign-off (R-eco3); only shot_ready misses,-0.125,,0.0134,0,0,884549,0.168,11_eco.rst
+E4,6f15f03,ECO whole sign-off (R-eco4); SIGNOFF PASS and own checks pass,0.084,0,0.0128,0,0,884398,0.333,11_eco.rst

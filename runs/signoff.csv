@@ -20,17 +20,17 @@ cps_splitter-eco,bench_cycles,17442
 cps_splitter-eco,bench_latency_cycles,6
 cps_splitter-eco,bench_peak_rate_permille,1000
 cps_splitter-eco,bench_sustained_rate_permille,400
-cps_splitter-eco,cell_area_um2,884549
+cps_splitter-eco,cell_area_um2,884398
 cps_splitter-eco,core_area_um2,2.77952e+06
 cps_splitter-eco,die_area_um2,2.91184e+06
-cps_splitter-eco,eco_cells_added_or_moved,179
+cps_splitter-eco,eco_cells_added_or_moved,168
 cps_splitter-eco,excepted_endpoints,2146
 cps_splitter-eco,exceptions,12
-cps_splitter-eco,hold_slack_ns,0.013416
+cps_splitter-eco,hold_slack_ns,0.012754
 cps_splitter-eco,max_delays_ns,47.52
 cps_splitter-eco,period_ns,7.52
-cps_splitter-eco,power_mw,61.2938
-cps_splitter-eco,setup_slack_ns,-0.124774
+cps_splitter-eco,power_mw,61.2899
+cps_splitter-eco,setup_slack_ns,0.084427
 cps_splitter-eco,synth_cells,48093
 cps_splitter-eco,timed_endpoints,27774
-cps_splitter-eco,wire_length_um,3.46164e+06
+cps_splitter-eco,wire_length_um,3.46098e+06
