@@ -163,11 +163,20 @@ signoff: flow-repair flow-eco
 	$(call own_checks,eco)
 	$(call step_summary,$(SIGNOFF_STEPS))
 
-# The release bars on both revisions, once make signoff has built them and recorded their figures. Sign-off takes
-# --release and --record only in runs of their own.
+# The release bars on both revisions side by side, once make signoff has built them and recorded their figures.
+# Sign-off takes --release and --record only in runs of their own. Passes only if both give SIGNOFF PASS.
+release_passed = python3 -c "import json, sys; r = json.load(open(sys.argv[1])); \
+    sys.exit(not (r['verdict'] == 'PASS' and r.get('release')))" build/signoff/release_$(1)/report.json
+release: STEP_LOGS = build/signoff/release_steps
 release:
-	signoff run $(base_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release_base
-	signoff run $(eco_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release_eco
+	@rm -rf $(STEP_LOGS)
+	@mkdir -p $(STEP_LOGS)
+	@$(call quiet_step,release_base,signoff run $(base_CONFIG) -j $(SIGNOFF_CORES) --release \
+	    --out build/signoff/release_base && $(call release_passed,base)) & \
+	    $(call quiet_step,release_eco,signoff run $(eco_CONFIG) -j $(SIGNOFF_CORES) --release \
+	    --out build/signoff/release_eco && $(call release_passed,eco)) & \
+	    wait
+	$(call step_summary,release_base release_eco)
 
 # the own checks of one revision alone, after its sign-off run (for example REVISION=eco)
 checks: STEP_LOGS = build/signoff/steps_$(REVISION)
