@@ -105,6 +105,9 @@ Own checks
    * - TopMetal2 spacing (rule TM2.bR) and no TopMetal2 drawn by the block
      - ``scripts/topmetal2_check.py``, run by ``make signoff``
      - two wide lines 3 um apart written by ``tests/cases/topmetal2_case.py``
+   * - every held edge of the ECO revision followed by a busy cycle without ``u_clipper.o_valid`` (SBY, abc pdr)
+     - ``make prove-eco``
+     - its task ``release_case``, which claims that the main reset is never released
    * - utilization at the floorplan within 1.5 points of 53%
      - ``scripts/check_floorplan.tcl``, in CI and in ``make signoff``
      - ``tests/cases/floorplan_*``
@@ -185,7 +188,8 @@ fill shot. It cannot show that six free blocks are not enough, which ``test=eco_
 
 Sign-off's mutant run on the ECO copy catches 29 of 30 mutants and 17 of 20 in control logic, against bars of 26 and
 14. ``test=eco_free_map`` catches mutant 30, a stuck bit of the link of block 37 in pass A, which needs block 37
-linked to a block whose bit 3 is set. These stay:
+linked to a block whose bit 3 is set. The four that stay change nothing that the ports or the status register can show
+in the ECO revision, for the reasons below, so no run can catch them.
 
 .. list-table::
    :header-rows: 1
@@ -195,16 +199,31 @@ linked to a block whose bit 3 is set. These stay:
      - Why it stays
    * - 22
      - ``two[2 * i] || two[2 * i + 1]`` stuck at 0 in the node of ``u_issue_a.summary_allocated`` for blocks 28 to 31
-     - The ECO revision never allocates block 63, because a character starts with at most 57 blocks in use and takes
-       at most six. Block 63 is then free beside any pair in blocks 28 to 31, and the top of the summary sees two free
-       blocks either way.
+     - A block of each pass always stays free in the ECO revision. A character starts only while 57 or fewer blocks
+       are in use, and it holds at most two blocks of each of its three queues at once, also while a drain empties
+       one of them. At most 63 blocks are then in use, and the lowest free block is never block 63. Whenever an
+       allocation loads the summary, block 63 is free beside any pair in blocks 28 to 31, and the top of the summary
+       sees two free blocks either way.
    * - 104
      - the same term inverted in ``u_issue_a.summary``
-     - It changes the summary only while blocks 0 to 31 are all in use and block 63 alone is free, and in that state
-       the ECO revision allocates nothing until a block returns.
+     - It changes only the flag for one free block, and only while block 63 alone is free. The flag is read only
+       together with an allocation, and with 63 blocks in use the ECO revision allocates nothing until a block
+       returns. ``test=eco_free_map`` and ``test=eco_seven_free`` reach that state.
    * - 100
      - ``u_clipper.o_valid`` stuck at 1 in ``end else if (advance) begin``
-     - No case was found. The port traces of all twelve runs are identical cycle for cycle to the unmutated design's.
+     - Equivalent. ``o_valid`` is read only by the idle bit (STATUS bit 0 and the refusal of configuration writes).
+       The mutant sets it only in the cycle after a held edge, and after a held edge P still holds a shot or a
+       merger has at least three words committed to its output buffer, so the splitter is busy in that cycle in
+       both designs.
    * - 102
      - ``u_issue_a.hold_any`` inverted
-     - No case was found. The port traces of all twelve runs are identical cycle for cycle to the unmutated design's.
+     - Equivalent in the ECO revision. ``hold_any`` reaches the stall only through the term for an empty free list,
+       which is high only while the pass waits or takes its last free block. With a block always free, as for
+       mutant 22, it is high only in a cycle in which pass A waits and no block returns, so the wait also holds every
+       unit at the next edge. Every unit reads its stall copy only together with the wait, and so does the intake's
+       ready register, so the changed copies are never seen.
+
+``make prove-eco`` proves with SBY (abc pdr) on the ECO copy, from both resets and with scan off, that every held edge
+is followed by a cycle in which the intake, P or a merger is busy, which makes mutant 100 equivalent. The SRAM read
+data are free inputs in the proof. The claim that a block always stays free, on which mutants 22, 104 and 102 rest, is
+argued from the RTL and not proved.

@@ -1,7 +1,7 @@
 ECO_DIR = build/eco
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 
-.PHONY: eco-copy
+.PHONY: eco-copy prove-eco
 
 # A hunk that needs fuzz is refused as well, since it would land on lines that the patch was not written against.
 eco-copy:
@@ -17,3 +17,8 @@ eco-copy:
 	        exit 1; \
 	    fi; \
 	done
+
+# sby fails unless the hold task proves and the release case fails
+prove-eco: eco-copy
+	rm -rf build/eco_survivors
+	cd formal/eco_survivors && sby --prefix ../../build/eco_survivors/run eco_survivors.sby hold release_case
