@@ -17,3 +17,6 @@ E1,5ca9b7c,ECO on run 11's base (make signoff in the clean clone; sign-off in bu
 E2,5ca9b7c with the stage's second revision,ECO whole sign-off (R-eco); setup fails,-0.164,,0.0135,0,0,884440,,11_eco.rst
 E3,see 11_eco.rst,ECO whole sign-off (R-eco3); only shot_ready misses,-0.125,,0.0134,0,0,884549,0.168,11_eco.rst
 E4,6f15f03,ECO whole sign-off (R-eco4); SIGNOFF PASS and own checks pass,0.084,0,0.0128,0,0,884398,0.333,11_eco.rst
+12,f08a86f (clean clone),make signoff: base SIGNOFF PASS and own checks pass; repeats run 11 byte for byte,0.054,0,0.010,0,0,881241,0.547,12_release.rst
+12-eco,f08a86f (clean clone),make signoff: ECO SIGNOFF PASS and own checks pass; repeats R-eco4 byte for byte,0.084,0,0.0128,0,0,884398,0.333,12_release.rst
+R12,f08a86f (run 12's databases),make release: signoff run --release on both revisions; SIGNOFF PASS on each,,,,,,,,12_release.rst

@@ -8,46 +8,47 @@ The block is one flat level, `cps_splitter`, on IHP SG13G2 at 133 MHz, with eigh
 
 ![layout of run 10: four SRAM rows, two logic bands and the hub](doc/images/layout.png)
 
-**Release 1.0: both revisions signed off.** The base revision: run 11 rebuilt it from a clean checkout (commit
-f618e2f) and gave `SIGNOFF PASS` with every own check passing, and `signoff run --release` on the same database gave
-`SIGNOFF PASS` (run R-base). The ECO revision: built by `make flow-eco` on that database, its whole `signoff run` gave
-`SIGNOFF PASS` (run R-eco4, commit 6f15f03) and every own check passed. Release 1.0 is declared on the commit that
-carries this README. What was not run for the release is listed under Known weaknesses.
+**Release 1.0: both revisions signed off.** Run 12 built both revisions from a clean clone of commit f08a86f
+with an empty build folder, by one `make signoff SIGNOFF_FLAGS=--record`. Sign-off gave `SIGNOFF PASS` on the base and
+on the ECO revision, and every own check of each passed. `make release` then gave `SIGNOFF PASS` with the release bars
+on both, on the same databases (run R12, record `runs/12_release.rst`). Release 1.0 is the commit tagged `release-1.0`,
+which carries this paragraph; the files that `make signoff` reads are those of f08a86f. What was not run for the
+release is listed under Known weaknesses.
 
 ## Targets and results
 
-The base's figures are from run 11, the clean rebuild of commit f618e2f, which repeats run 10 byte for byte (record
-`runs/10_clean_rebuild.rst`). WNS and TNS are per mode at each corner; the fast corner's setup and the slow corner's
+The base's figures are from run 12, whose repaired database is byte for byte that of run 11, the clean rebuild of
+commit f618e2f (records `runs/12_release.rst` and `runs/10_clean_rebuild.rst`). WNS and TNS are per mode at each corner; the fast corner's setup and the slow corner's
 hold have more slack than shown here. The ECO revision's own table follows.
 
 | target | limit | result | run |
 |---|---|---|---|
-| setup, func, slow corner | slack >= 0 at 7.52 ns | WNS +0.054 ns, TNS 0 | 11 |
-| setup, shift, slow corner | slack >= 0 at 40 ns | WNS +15.30 ns, TNS 0 | 11 |
-| hold, func and shift, fast corner | slack >= 0 | WNS +0.010 ns, TNS 0 | 11 |
-| setup and hold, typical corner | slack >= 0 | +1.067 ns and +0.106 ns | 11 |
-| placed slow-corner WNS (flow estimate, with the loop margin) | >= -0.38 ns | 0.00 ns | 11 |
-| fill-shot loop slack, slow corner, routed | >= 0.5 ns | +0.547 ns | 11 |
-| peak rate | >= 1000 per mille | 1000 | 11 |
-| non-crossing latency | <= 8 cycles | 6 | 11 |
-| static IR drop per rail, fed at 264 points | <= 3% | 0.113% VDD, 0.100% VSS | 11 |
-| starting utilization | 53% | 52.9% at the floorplan, 59.0% routed | 11 |
-| core | derived at 53% | 2356.80 by 1179.36 um | 11 |
-| global-route overflow | 0 | 0 | 11 |
-| router violations, DRC markers | 0 | 0, 0 | 11 |
-| LVS, antenna, equivalence, gate-level simulation | clean | clean | 11 |
-| clock slew at the register pins, typical | <= 150 ps | 99.6 ps | 11 |
-| clock skew at the registers, slow | | 0.598 ns (`scripts/clock_tree_report.sh`; cause in `runs/09_clock_tree.rst`) | 11 |
-| SRAM clock lead, slow | 0.5 to 1 ns | 0.873 ns | 11 |
-| line and branch coverage | >= 90% | 100%, 98.3% | 11 |
-| mutants caught | >= 85%, >= 70% | 30 of 30, 20 of 20 (sign-off's mutant run in the base's release run, with the freelist case of commit c824d5b) | R-base |
-| scan shift, nine chains | every chain | pass (8 of 747 flops, 1 of 60) | 11 |
-| workload trace, RTL and routed netlist | cycle for cycle | 3704 lines reproduced | 11 |
-| TopMetal2 | nothing drawn, TM2.bR | 0 shapes | 11 |
-| cells | about 30,000 planned; corrected to the measured 38,057 at `CLIP_LANES` = 7 | 38,057 logic cells, 6,036 registers (sign-off's count) | 11 |
-| power on the workload | | 61.1 mW at the typical corner | 11 |
+| setup, func, slow corner | slack >= 0 at 7.52 ns | WNS +0.054 ns, TNS 0 | 12 |
+| setup, shift, slow corner | slack >= 0 at 40 ns | WNS +15.30 ns, TNS 0 | 12 |
+| hold, func and shift, fast corner | slack >= 0 | WNS +0.010 ns, TNS 0 | 12 |
+| setup and hold, typical corner | slack >= 0 | +1.067 ns and +0.106 ns | 12 |
+| placed slow-corner WNS (flow estimate, with the loop margin) | >= -0.38 ns | 0.00 ns | 12 |
+| fill-shot loop slack, slow corner, routed | >= 0.5 ns | +0.547 ns | 12 |
+| peak rate | >= 1000 per mille | 1000 | 12 |
+| non-crossing latency | <= 8 cycles | 6 | 12 |
+| static IR drop per rail, fed at 264 points | <= 3% | 0.113% VDD, 0.100% VSS | 12 |
+| starting utilization | 53% | 52.9% at the floorplan, 59.0% routed | 12 |
+| core | derived at 53% | 2356.80 by 1179.36 um | 12 |
+| global-route overflow | 0 | 0 | 12 |
+| router violations, DRC markers | 0 | 0, 0 | 12 |
+| LVS, antenna, equivalence, gate-level simulation | clean | clean | 12 |
+| clock slew at the register pins, typical | <= 150 ps | 99.6 ps | 12 |
+| clock skew at the registers, slow | | 0.598 ns (`scripts/clock_tree_report.sh`; cause in `runs/09_clock_tree.rst`) | 12 |
+| SRAM clock lead, slow | 0.5 to 1 ns | 0.873 ns | 12 |
+| line and branch coverage | >= 90% | 100%, 98.3% | 12 |
+| mutants caught | >= 85%, >= 70% | 30 of 30, 20 of 20 | 12 |
+| scan shift, nine chains | every chain | pass (8 of 747 flops, 1 of 60) | 12 |
+| workload trace, RTL and routed netlist | cycle for cycle | 3704 lines reproduced | 12 |
+| TopMetal2 | nothing drawn, TM2.bR | 0 shapes | 12 |
+| cells | about 30,000 planned; corrected to the measured 38,057 at `CLIP_LANES` = 7 | 38,057 logic cells, 6,036 registers (sign-off's count) | 12 |
+| power on the workload | | 61.1 mW at the typical corner | 12 |
 | `CLIP_LANES` | 4 to 7, 7 planned | 7, because below 7 lanes three large outlines ahead of a shot put it 9 cycles after acceptance, against the limit of 8 (`runs/01_first_synthesis.rst`) | 01 |
-| die area | at most 2,920,000 um2 | 2,911,836 um2 | 11 |
+| die area | at most 2,920,000 um2 | 2,911,836 um2 | 12 |
 
 The design has one level, so flat timing across a hierarchy does not apply.
 
@@ -81,23 +82,23 @@ and hangs them on existing clock leaves, routes only the touched nets, and repai
 extraction of it. The ECO sign-off configuration is `signoff/cps_splitter_eco.toml`: the same locked limits, and a
 `[frozen]` table against the base's database.
 
-The ECO revision's figures come from attempt 4, a whole `signoff run --record` of `signoff/cps_splitter_eco.toml`
-on the ECO stage's trial work folder (run R-eco4, record `runs/11_eco.rst`), and the own checks of `make checks
-REVISION=eco` on the same database.
+The ECO revision's figures come from run 12, the whole `signoff run --record` of `signoff/cps_splitter_eco.toml` and
+the own checks inside the clean `make signoff` (record `runs/12_release.rst`). Its database is byte for byte that of
+attempt 4 in the ECO stage's trial folder (R-eco4), whose attempts are recorded in `runs/11_eco.rst`.
 
 | target | limit | result | run |
 |---|---|---|---|
-| setup, func, slow corner | slack >= 0 | WNS +0.084 ns, TNS 0; `shot_ready` +0.183 ns | R-eco4 |
-| hold, fast corner | slack >= 0 | +0.013 ns | R-eco4 |
-| fill-shot loop slack, slow corner, routed, with the counter and compare | >= 0 | +0.333 ns | R-eco4 |
-| cells added or moved | <= 300 | 162 added, 6 moved (168), 11 resized | R-eco4 |
-| pins, outline, power grid, clock tree | frozen | unchanged but for the 14 new sinks (`[frozen]`) | R-eco4 |
-| equivalence with the resynthesized ECO RTL | proved | pass | R-eco4 |
-| DRC markers, router violations, LVS, antenna | 0, 0, clean, clean | 0, 0, clean, clean | R-eco4 |
-| bench on the ECO copy, coverage, mutants | pass, >= 90%, >= 85% and 70% | 16 of 16; 100% and 98.35%; 29 of 30 and 17 of 20 | R-eco4 |
-| scan shift, nine chains with the new flops | every chain | pass (chains 3, 4, 5 at 749, 754, 752 flops) | R-eco4 |
-| four-state reset, clock tree, TopMetal2, utilization, views | pass | pass | R-eco4 |
-| workload trace on the routed ECO netlist | the frozen trace, cycle for cycle | 3704 lines reproduced (the workload never leaves fewer than 40 blocks free) | R-eco4 |
+| setup, func, slow corner | slack >= 0 | WNS +0.084 ns, TNS 0; `shot_ready` +0.183 ns | 12 |
+| hold, fast corner | slack >= 0 | +0.013 ns | 12 |
+| fill-shot loop slack, slow corner, routed, with the counter and compare | >= 0 | +0.333 ns | 12 |
+| cells added or moved | <= 300 | 162 added, 6 moved (168), 11 resized | 12 |
+| pins, outline, power grid, clock tree | frozen | unchanged but for the 14 new sinks (`[frozen]`) | 12 |
+| equivalence with the resynthesized ECO RTL | proved | pass | 12 |
+| DRC markers, router violations, LVS, antenna | 0, 0, clean, clean | 0, 0, clean, clean | 12 |
+| bench on the ECO copy, coverage, mutants | pass, >= 90%, >= 85% and 70% | 16 of 16; 100% and 98.35%; 29 of 30 and 17 of 20 | 12 |
+| scan shift, nine chains with the new flops | every chain | pass (chains 3, 4, 5 at 749, 754, 752 flops) | 12 |
+| four-state reset, clock tree, TopMetal2, utilization, views | pass | pass | 12 |
+| workload trace on the routed ECO netlist | the frozen trace, cycle for cycle | 3704 lines reproduced (the workload never leaves fewer than 40 blocks free) | 12 |
 
 ## How it was closed
 
@@ -135,10 +136,9 @@ and sign-off's recorded figures (`runs/signoff.csv`).
 
 ## Known weaknesses
 
-- The ECO revision was built and judged in the ECO stage's trial work folder, with the base from run 10's folder (byte
-  for byte run 11's database), not by one clean `make signoff` of both revisions; that target as committed was run
-  whole only on the first ECO attempt (`runs/11_eco.rst`). `signoff run --release` was run on the base only; the ECO's
-  run R-eco4 applied the same limits with `--record`, which sign-off does not combine with `--release`.
+- The clean `make signoff` of run 12 lay in a folder without the locked limits beside it, so its two sign-off runs
+  report the lock check not applicable. `signoff lock` passes in the repository, and the release runs R12 ran with the
+  lock beside the same databases.
 - The ECO's `[frozen]` table does not keep the base's placement whole: the ECO repair resized 11 cells of the base and
   legalization moved 6, which the goal of 300 cells added or moved counts.
 - Mutants 22, 104, 100 and 102 survive sign-off's mutant run on the ECO revision, because none of them changes what
