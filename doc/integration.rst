@@ -175,3 +175,12 @@ without change. It differs in behaviour and in registers.
   754 and 752 flops against 747 in the base, and the other chains keep the base's lengths (747, and 60 on chain 8).
 * Timing: each revision has its own views in ``build/views/base`` and ``build/views/eco``. The port budgets and the
   clock arrivals at the port registers are those of the base in both.
+
+The ECO's 162 cells and 13 antenna diodes lie between the issue units and along the nets to the stall copies and the
+intake. Eleven base cells changed size in the repair, and six of them moved in legalization. The picture marks added
+cells in red and moved or resized ones in blue, with the SRAMs in grey, from run 12's databases (filler left out):
+
+.. image:: images/eco_changes.png
+
+It is drawn by ``scripts/eco_picture.py`` from the two revisions' DEF files and the ECO's GDS, with the usage given in
+its first line.
