@@ -108,6 +108,10 @@ Own checks
    * - every held edge of the ECO revision followed by a busy cycle without ``u_clipper.o_valid`` (SBY, abc pdr)
      - ``make prove-eco``
      - its task ``release_case``, which claims that the main reset is never released
+   * - a block of each pass always free and block 63 never allocated in the ECO revision (SBY, yices and abc pdr)
+     - ``make prove-eco``
+     - its tasks ``full_case``, ``step_case`` and ``top_case``, which claim that all 64 blocks stay free, that no queue
+       takes a second block and that no piece reaches the mask
    * - utilization at the floorplan within 1.5 points of 53%
      - ``scripts/check_floorplan.tcl``, in CI and in ``make signoff``
      - ``tests/cases/floorplan_*``
@@ -225,5 +229,17 @@ in the ECO revision, for the reasons below, so no run can catch them.
 
 ``make prove-eco`` proves with SBY (abc pdr) on the ECO copy, from both resets and with scan off, that every held edge
 is followed by a cycle in which the intake, P or a merger is busy, which makes mutant 100 equivalent. The SRAM read
-data are free inputs in the proof. The claim that a block always stays free, on which mutants 22, 104 and 102 rest, is
-argued from the RTL and not proved.
+data are free inputs in the proof.
+
+The same target proves the claim that a block of each pass always stays free, on which mutants 22, 104 and 102 rest,
+with the tasks of ``formal/eco_survivors/free_blocks.sby``. They run on one issue unit with free inputs and prove by
+induction of depth 1 with yices. A checker bound into ``cps_fill_issue`` follows the owner of every block, its distance
+from the head of its queue and the length of every queue. It counts free blocks in eight groups of eight and queued
+blocks in four groups of four queues, so that no induction step compares two 64-bit sums. The proof shows that
+``used_blocks`` matches the free map, that every queue is a chain of blocks that it alone owns, that at most 63 blocks
+are in use and that block 63 never leaves the free map. Each structure invariant is proved from all of them in the
+cycle before, one at a time and for a block, a pair of blocks or a queue that the solver picks, and four of them
+follow from the others in the same cycle. The unit proof assumes that the targets of a character hold while its pass
+stalls, that its three directions go to different queues and that the merger reads only a queue that is not empty.
+The task ``top`` proves these three facts with abc pdr on the whole splitter for both passes. The tasks
+``full_case``, ``step_case`` and ``top_case`` must fail, and they do.

@@ -18,7 +18,10 @@ eco-copy:
 	    fi; \
 	done
 
-# sby fails unless the hold task proves and the release case fails
+PROOF_JOBS ?= 3
+
+# sby fails unless every proof task proves and every case task fails, and a task past its timeout fails
 prove-eco: eco-copy
 	rm -rf build/eco_survivors
 	cd formal/eco_survivors && sby --prefix ../../build/eco_survivors/run eco_survivors.sby hold release_case
+	cd formal/eco_survivors && sby -j $(PROOF_JOBS) --prefix ../../build/eco_survivors/free free_blocks.sby

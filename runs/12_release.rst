@@ -113,4 +113,5 @@ Both reports carry ``release: true``. The release runs took 14.5 minutes side by
 
 The ECO's survivors are mutants 22, 100, 102 and 104, as in R-eco4. None of them changes what the ports show: mutant
 100 is proved so by ``make prove-eco`` (commit 5b108d8, which changes no file that sign-off reads), and the other
-three rest on the claim that a block of each pass always stays free (Verification, ECO revision).
+three rest on the claim that a block of each pass always stays free, which the same target proves (Verification, ECO
+revision).

@@ -121,7 +121,7 @@ in `$PDK_ROOT`. The Murphi models need Rumur (Debian package `rumur`).
 | `make flow-final` | synthesis to GDS, each stage redone when its inputs' content changes |
 | `make flow-repair` | the post-route repair against sign-off's extraction, as the variant `repair` |
 | `make eco-copy`, `make flow-eco` | the ECO revision's patched sources in `build/eco`, and its layout on the repaired base, as the variant `eco` |
-| `make prove-eco` | the SBY proof that mutant 100 of the ECO revision changes no output |
+| `make prove-eco` | the SBY proofs that mutant 100 of the ECO revision changes no output and that a block of each pass always stays free |
 | `make signoff` | both revisions from a clean checkout to GDS, both `signoff run`s side by side (`SIGNOFF_FLAGS=--record` records them), and the project's own checks on each: scan shift, four-state reset, clock tree, TopMetal2, utilization, loop slack, netlist trace and views |
 | `make release` | `signoff run --release` on both revisions, which sign-off takes only in a run of its own |
 | `make checks REVISION=eco` | one revision's own checks alone |
@@ -143,8 +143,7 @@ and sign-off's recorded figures (`runs/signoff.csv`).
   legalization moved 6, which the goal of 300 cells added or moved counts.
 - Mutants 22, 104, 100 and 102 survive sign-off's mutant run on the ECO revision, because none of them changes what
   its ports show. Mutant 100 is proved equivalent (`make prove-eco`). The other three rest on the ECO's rule that a
-  block of each pass always stays free, so that block 63 is never allocated, which is argued from the RTL but not
-  proved.
+  block of each pass always stays free, so that block 63 is never allocated, which `make prove-eco` also proves.
 - The SRAMs are black boxes to DRC and LVS, which use the kit's views.
 - The IR drop is judged for an assumed chip grid (a TopMetal2 strap per rail every 151.2 um). A sparser chip grid
   needs it judged again (integration notes, Supply feed points).
