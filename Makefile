@@ -38,12 +38,12 @@ REVISION ?= base
 base_RESULTS = $(FLOW_REPAIR_RESULTS)
 base_CONFIG = signoff/cps_splitter.toml
 base_SIGNOFF_OUT = build/signoff/full
-base_STITCH_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/cps_splitter/base/3_1_place_gp_skip_io.log
+base_STITCH_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/cps_splitter/base/3_3_place_gp.log
 base_RTL = rtl
 eco_RESULTS = $(FLOW_ECO_RESULTS)
 eco_CONFIG = signoff/cps_splitter_eco.toml
 eco_SIGNOFF_OUT = build/signoff/eco
-eco_STITCH_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/cps_splitter/eco_edit/eco.log
+eco_STITCH_LOG = $(base_STITCH_LOG)
 eco_RTL = build/eco/rtl
 
 # hand-off views
@@ -123,14 +123,21 @@ signoff_run = signoff run $($(1)_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --
 utilization_check = $(FLOW_ORFS) run $(STEP_OPENROAD) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
     RUN_LOG_NAME_STEM=check_utilization_$(1) FLOORPLAN_ODB=$(FLOW_FLOORPLAN_ODB) \
     CHECK_ODB=$(abspath $($(1)_RESULTS)/6_final.odb)
+loop_verdict = awk -v limit=$(2) -v stage='$(3)' '/^loop_slack_ns / { slack = $$2 } \
+    END { if (slack == "") { print "loop slack: no figure in the log"; exit 1 } \
+    printf "loop slack %s ns%s, at least %s ns\n", slack, stage, limit; exit slack < limit }' \
+    $(STEP_LOGS)/openroad/$(1).log
 loop_slack = $(FLOW_ORFS) run $(STEP_OPENROAD) RUN_SCRIPT=$(CURDIR)/scripts/loop_slack.tcl \
     RUN_LOG_NAME_STEM=loop_slack_$(1) LOOP_ODB=$(abspath $($(1)_RESULTS)/6_final.odb) \
     LOOP_SDC=$(CURDIR)/constraints/cps_splitter_func.sdc LOOP_LIBS='$$(SLOW_LIB_FILES)' \
     LOOP_SPEF=$(abspath $($(1)_SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef && \
-    awk -v limit=$($(1)_LOOP_SLACK_LIMIT) '/^loop_slack_ns / { slack = $$2 } \
-    END { if (slack == "") { print "loop slack: no figure in the log"; exit 1 } \
-    printf "loop slack %s ns, at least %s ns\n", slack, limit; exit slack < limit }' \
-    $(STEP_LOGS)/openroad/loop_slack_$(1).log
+    $(call loop_verdict,loop_slack_$(1),$($(1)_LOOP_SLACK_LIMIT))
+
+# The base keeps the loop's margin at global route too, timed on the router's estimates.
+loop_slack_route = $(FLOW_ORFS) run $(STEP_OPENROAD) RUN_SCRIPT=$(CURDIR)/scripts/loop_slack.tcl \
+    RUN_LOG_NAME_STEM=loop_slack_route LOOP_ODB=$(abspath $(FLOW_RESULTS)/5_1_grt.odb) \
+    LOOP_SDC=$(CURDIR)/constraints/cps_splitter_func.sdc LOOP_LIBS='$$(SLOW_LIB_FILES)' LOOP_GLOBAL_ROUTE=1 && \
+    $(call loop_verdict,loop_slack_route,$(base_LOOP_SLACK_LIMIT), at global route)
 
 # the project's own checks of one revision
 define own_checks
@@ -142,12 +149,13 @@ define own_checks
 	$(call step,topmetal2_$(1),$(PYTHON_EXE) scripts/topmetal2_check.py $($(1)_RESULTS)/6_final.gds cps_splitter)
 	$(call step,utilization_$(1),$(call utilization_check,$(1)))
 	$(call step,loop_slack_$(1),$(call loop_slack,$(1)))
+	$(if $(filter base,$(1)),$(call step,loop_slack_route_base,$(loop_slack_route)))
 	$(call step,workload_trace_$(1),WORKLOAD_TRACE_OUT=build/trace/$(1) \
 	    scripts/workload_trace.sh check-netlist $($(1)_RESULTS)/6_final.v)
 	$(call step,views_$(1),$(MAKE) --no-print-directory views-revision REVISION=$(1))
 endef
 SIGNOFF_STEPS = signoff_base signoff_eco $(foreach revision,base eco,$(addsuffix _$(revision),scan_shift reset_x \
-    clock_tree topmetal2 utilization loop_slack workload_trace views))
+    clock_tree topmetal2 utilization loop_slack workload_trace views)) loop_slack_route_base
 
 # Both revisions rebuilt to GDS, both sign-off runs side by side, then the project's own checks of each.
 signoff: STEP_LOGS = build/signoff/steps
@@ -185,7 +193,7 @@ checks:
 	@mkdir -p $(STEP_LOGS)
 	$(call own_checks,$(REVISION))
 	$(call step_summary,$(addsuffix _$(REVISION),scan_shift reset_x clock_tree topmetal2 utilization loop_slack \
-	    workload_trace views))
+	    workload_trace views) $(if $(filter base,$(REVISION)),loop_slack_route_base))
 
 # each own check on the bad inputs that it must reject
 SELFTEST_STEPS = workload_trace scan_shift clock_tree topmetal2 flow_cases

@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the
-plan alone. A second review of the plan followed, and row S5 came from a run of the ECO revision's testbench. Each row
+plan alone. A second review of the plan followed, and row S5 came from a run of the ECO revision's testbench. Rows T1
+to T4 come from the plan of release 1.1, spare cells in the base and the ECO as a change of metal only, which was read
+for faults before it was filed. Each row
 gives the failing case, its severity, the fix now in the specification and the bench run or flow run that covers it.
 Bench runs are named by their plusargs.
 
@@ -126,3 +128,34 @@ Bench runs are named by their plusargs.
        first cycle with 57 or fewer in use. The data preparation rule becomes 57 blocks. The issue pipeline model
        cannot show the case, because at its size a character takes its last block with its last fill shot.
      - ``test=eco_seven_free``, ``test=eco_wait,eco_drain``
+   * - T1
+     - The release 1.0 ECO met ``shot_ready``'s budget only by sizing its own cells and eleven base cells and by adding
+       buffers where they were needed. With spares of fixed size and place, the wait's 1.4 mm path to the intake and
+       its compare could miss the budget.
+     - high
+     - Strong gates for the wait in a compare cluster, buffers every 250 um on the way to each far entry point, the
+       wait's buffer tree laid farthest first, and a trial of the ECO on the globally routed base before the plan was
+       settled.
+     - ECO trials at global route (run record 13), ``shot_ready`` and setup slack in the ECO sign-off
+   * - T2
+     - A spare flop on a gated clock, or with its reset tied, could never hold the issue units' counters, which run on
+       the ungated clock with the main reset.
+     - medium
+     - Spare flops are scan flops on the ungated ``clk`` and the synchronized main reset, with D tied low, stitched into
+       the main chains.
+     - scan shift of both revisions through the chains with the spare flops, the ECO bench and equivalence on the used
+       flops
+   * - T3
+     - Spares written in the RTL would enter the core's sizing against the die-area goal, lose their cells to synthesis
+       and add mutants that change no output.
+     - medium
+     - The flow adds the spares after the global placement (``flow/spares.tcl``), with the core sized from the
+       synthesized logic at 53%.
+     - ``die_area_um2`` and utilization in both sign-offs
+   * - T4
+     - Spare clusters inside the loop's logic would lengthen its wires and eat the 0.5 ns that the base keeps for the
+       ECO.
+     - medium
+     - The clusters stand beside the registers where the wait enters, and the loop slack is checked at global route as
+       well as routed.
+     - own checks ``loop_slack_route_base`` and ``loop_slack_base``

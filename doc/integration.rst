@@ -161,6 +161,95 @@ that the tester controls both resets. In shift mode both clocks run at 40 ns.
 The SRAMs' BIST ports are tied inactive. Their content is tested through the ring's OUTLINE access (outline banks) and
 through the queues in operation.
 
+Spare cells
+-----------
+
+Release 1.1 carries spare cells, so that the ECO revision and any fix found after the base masks are cut change metal
+alone, and both revisions share every base layer. ``flow/spares.tcl`` adds them once the cells have their global
+placement and before the first repair. The core is therefore still sized from the synthesized logic at 53%, and the
+repairs, the clock tree and the router see every spare.
+
+The plan is sized from the cells that the release 1.0 ECO ended with in its fourth attempt: 85 gates of eleven types
+for the counters and the compare, 14 flops (four of them upsized), 44 buffers for the wait's long nets, 13 diodes, and
+the upsized gates of the wait (``nor3_2``, ``nor2b_2``, ``nand2_2``, ``inv_4``, ``nor2_2``, ``or2_2``). Its paths ran
+from the counters beside the issue units to the stall copies, to the mergers and to the intake's ``shot_ready``, about
+1.4 mm west, whose path must end about 4.1 ns after the launching clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Place
+     - Cells
+   * - compare
+     - at the mean of the issue units' stall copies and ``fresh`` registers, where the wait enters the loop
+     - 42 strong gates for the wait: ``nor3_2``, ``nor2_2``, ``nand2_2``, ``nor2b_2``, ``a21oi_2``, ``inv_4``,
+       ``or2_2``, ``nand3_1``, ``o21ai_1`` and buffers
+   * - counters
+     - around the compare cluster
+     - 163 cells: 22 scan flops (6 of them ``sdfrbpq_2``), the counters' adder and compare types about twice over,
+       buffers, delay cells and diodes
+   * - entry (9)
+     - beside each place where entry gates stand, points within 100 um sharing one
+     - 11 cells each: two ``buf_8``, a ``buf_16``, an ``or2_1``, a ``nor2b_1``, an inverter, a ``nand2_1``, two
+       delay cells and two diodes
+   * - way (16)
+     - every 250 um on the line from the counters to each entry point further than that
+     - 5 cells each: two ``buf_8``, a ``buf_16``, a delay cell and a diode
+   * - grid (42)
+     - a 10 by 6 grid over the core, off the SRAMs, for fixes not yet known
+     - 12 cells each: a scan flop, the common gates, a ``mux2_1``, ``buf_4``, ``buf_8``, a delay cell and a diode
+
+The clusters stand beside the loop's logic, at the registers where the wait enters, rather than among the issue units'
+allocation logic, and the detailed placement spreads each cluster over about 100 um among the logic around it. Every
+spare gate has its inputs tied low, through tie cells of at most six loads each, and its output open; diodes have their
+pin open. The gates and ties are ``dont_touch``, so no repair sizes, moves or removes them.
+
+The spare flops are scan flops with an asynchronous reset, on the ungated ``clk`` and the synchronized main reset, like
+the issue units' own registers, with D tied low. They are stitched into the main scan chains between the two flops
+whose detour they lengthen least, and they are ordinary sinks of the register tree, so the ECO adds no clock sink and no
+chain.
+
+Entry gates
+~~~~~~~~~~~
+
+Where the ECO's wait enters existing paths, the base reads the register through a gate whose other input is tied low,
+so that the gate passes the register unchanged. The ECO moves that input from its tie to the wait, a change of metal.
+Each tie cell carries the name of its wait as the property ``entry_control``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Gate
+     - Wait
+     - Reason
+   * - the ten stall copies
+     - ``or2`` after the register
+     - ``reserve_hold``
+     - the stall holds every stage while either pass waits
+   * - ``u_merger_a.stall``, ``u_merger_b.stall``
+     - a second ``nor2b`` after the ``or2``
+     - ``u_issue_a.reserve_wait``, ``u_issue_b.reserve_wait``
+     - a merger keeps the room of a character that waits in P, so its copy is released while its own pass waits
+   * - ``u_intake.ready``
+     - ``nor2b``
+     - ``reserve_hold``
+     - the intake takes no shot while a pass waits
+   * - ``u_issue_a.fresh``, ``u_issue_b.fresh``
+     - ``nor2b``, and an ``or2`` on the register's D
+     - the pass's ``reserve_wait``
+     - the character goes to the merger only after the wait, and ``fresh`` stays set through it
+   * - ``u_issue_a.free_any``, ``u_issue_b.free_any``
+     - ``or2`` (the register stores the complement)
+     - the pass's ``reserve_wait``
+     - nothing is filed while the pass waits
+
+The base also carries the sizes that the release 1.0 ECO's repair gave seven base cells on the wait's paths
+(``_40855_``, ``_40955_``, ``_41650_``, ``_43312_``, ``_43424_``, ``_66419_`` and ``_66449_``), and the flow repairs
+the mergers' strobes and seals and the issue units' queue and link tables against the loop's 0.5 ns margin too, since
+the wait reaches them behind the entry gates and a change of metal cannot resize their paths.
+
 Revisions
 ---------
 

@@ -16,7 +16,7 @@ FLOW_SYNTH_INPUTS = $(FLOW_STAMPS)/design_keys.json $(FLOW_RTL) constraints/cps_
     constraints/cps_splitter_flow.sdc flow/config.mk
 FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl flow/tracks.tcl flow/fastroute.tcl \
     flow/macros.tcl flow/pdn.tcl
-FLOW_GLOBAL_PLACE_INPUTS = flow/config.mk flow/parasitics.tcl flow/pins.tcl flow/scan_chains.tcl flow/connect.tcl
+FLOW_GLOBAL_PLACE_INPUTS = flow/config.mk flow/parasitics.tcl flow/pins.tcl flow/scan_chains.tcl flow/spares.tcl
 FLOW_DETAIL_PLACE_INPUTS = flow/config.mk flow/place_repair.tcl flow/connect.tcl
 FLOW_CTS_INPUTS = flow/config.mk flow/clock_hub.tcl flow/clock_sram.tcl flow/post_cts.tcl
 FLOW_GLOBAL_ROUTE_INPUTS = flow/config.mk flow/route_layers.tcl
@@ -157,23 +157,24 @@ flow-cases: flow-global-place
 	    grep '^FAIL' $(FLOW_CASES)/$$case.log | head -3 | sed 's/^/    /'; \
 	done
 
-# ECO revision, a variant of its own on the repaired base. The ECO sources are synthesized by the flow's own
-# synthesis, so that register names match the base. The edit (flow/eco.tcl) is routed as the variant eco_edit,
-# extracted by sign-off and repaired against that extraction (flow/eco_repair.tcl) as the variant eco. A trial may
-# take the base from another work folder (FLOW_ECO_BASE_WORK) and its own patched copy of the sources.
+# ECO revision, a variant of its own on the repaired base, as a change of metal only. The ECO sources are synthesized
+# by the flow's own synthesis, so that register names match the base, and their cones are built from the base's
+# spare cells (flow/eco_spares.tcl) as the variant eco_edit. Sign-off extracts that, and spare delay cells mend hold
+# against the extraction (flow/eco_hold.tcl) as the variant eco. A trial may take the base from another work folder
+# (FLOW_ECO_BASE_WORK) and its own patched copy of the sources.
 FLOW_ECO_DESIGN_JSON ?= eco/design.json
 FLOW_ECO_COPY ?= eco-copy
 FLOW_ECO_BASE_WORK ?= $(FLOW_WORK)
 FLOW_ECO_BASE_RESULTS = $(FLOW_ECO_BASE_WORK)/results/ihp-sg13g2/cps_splitter/repair
-FLOW_ECO_STITCH_LOG = $(FLOW_ECO_BASE_WORK)/logs/ihp-sg13g2/cps_splitter/base/3_1_place_gp_skip_io.log
+FLOW_ECO_STITCH_LOG = $(FLOW_ECO_BASE_WORK)/logs/ihp-sg13g2/cps_splitter/base/3_3_place_gp.log
 FLOW_ECO_SYNTH_WORK = $(FLOW_WORK)/eco_synth
 FLOW_ECO_NETLIST = $(FLOW_ECO_SYNTH_WORK)/results/ihp-sg13g2/cps_splitter/base/1_2_yosys.v
 FLOW_ECO_EDIT_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cps_splitter/eco_edit
 FLOW_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cps_splitter/eco
 FLOW_ECO_CONES = $(FLOW_WORK)/eco_cones.tcl
 FLOW_ECO_EXTRACTION = $(FLOW_WORK)/eco_extraction
-FLOW_ECO_INPUTS = flow/config.mk flow/eco.tcl flow/eco_repair.tcl scripts/eco_cones.py \
-    constraints/cps_splitter.sdc constraints/cps_splitter_flow.sdc
+FLOW_ECO_INPUTS = flow/config.mk flow/eco_spares.tcl flow/eco_hold.tcl scripts/eco_cones.py \
+    constraints/cps_splitter.sdc constraints/cps_splitter_flow.sdc constraints/cps_splitter_func.sdc
 FLOW_ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
@@ -184,7 +185,7 @@ FLOW_ECO_CONE_ARGS = --new 'u_issue_?.used_blocks*' \
     --kept u_issue_a.reserve_wait --kept u_issue_b.reserve_wait --kept reserve_hold \
     --held '*.stall$$*' --held '*_stall$$*' --held '*.fresh$$*' --held '*.free_any$$*' --held 'u_intake.ready$$*'
 
-.PHONY: flow-eco-synth flow-eco
+.PHONY: flow-eco-synth flow-eco flow-eco-trial
 flow-eco-synth: $(FLOW_ECO_COPY)
 	@$(MAKE) --no-print-directory flow-synth FLOW_WORK=$(FLOW_ECO_SYNTH_WORK) FLOW_DESIGN_JSON=$(FLOW_ECO_DESIGN_JSON)
 
@@ -201,20 +202,30 @@ flow-eco: flow-eco-synth $(if $(filter $(FLOW_ECO_BASE_WORK),$(FLOW_WORK)),flow-
 	    python3 scripts/eco_cones.py $(FLOW_ECO_NETLIST) $(FLOW_ECO_BASE_RESULTS)/6_final.v $(FLOW_ECO_CONES) \
 	        $(addprefix --liberty ,$(FLOW_ECO_LIBERTY)) $(FLOW_ECO_CONE_ARGS) || exit 1; \
 	    rm -rf $(FLOW_ECO_EDIT_RESULTS) $(FLOW_ECO_RESULTS); \
-	    $(FLOW_ORFS) FLOW_VARIANT=eco_edit run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+	    $(FLOW_ORFS) FLOW_VARIANT=eco_edit run RUN_SCRIPT=$(CURDIR)/flow/eco_spares.tcl RUN_LOG_NAME_STEM=eco \
 	        ECO_BASE_ODB=$(abspath $(FLOW_ECO_BASE_RESULTS)/6_final.odb) ECO_CONES=$(abspath $(FLOW_ECO_CONES)) \
-	        ECO_STITCH_LOG=$(abspath $(FLOW_ECO_STITCH_LOG)) || exit 1; \
-	    [ -f $(FLOW_ECO_EDIT_RESULTS)/6_final.odb ] || { echo "flow: the ECO edit wrote no database"; exit 1; }; \
+	        || exit 1; \
+	    [ -f $(FLOW_ECO_EDIT_RESULTS)/6_1_fill.odb ] || { echo "flow: the ECO wrote no database"; exit 1; }; \
+	    cp $(FLOW_ECO_EDIT_RESULTS)/6_1_fill.odb $(FLOW_ECO_EDIT_RESULTS)/6_final.odb; \
 	    signoff run signoff/cps_splitter_eco.toml -j $(FLOW_CORES) -D flow=$(FLOW_WORK) -D variant=eco_edit \
 	        --only parasitics --out $(FLOW_ECO_EXTRACTION) || exit 1; \
-	    $(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair \
+	    $(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold \
 	        ECO_ODB=$(abspath $(FLOW_ECO_EDIT_RESULTS)/6_final.odb) \
-	        ECO_PARASITICS=$(abspath $(FLOW_ECO_EXTRACTION))/parasitics \
-	        ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=0.2 ECO_HOLD_MARGIN=0.03 || exit 1; \
-	    [ -f $(FLOW_ECO_RESULTS)/6_1_fill.odb ] || { echo "flow: the ECO repair wrote no database"; exit 1; }; \
+	        ECO_PARASITICS=$(abspath $(FLOW_ECO_EXTRACTION))/parasitics ECO_HOLD_MARGIN=0.02 \
+	        ECO_HOLD_SDC=$(CURDIR)/constraints/cps_splitter_func.sdc || exit 1; \
+	    [ -f $(FLOW_ECO_RESULTS)/6_1_fill.odb ] || { echo "flow: the ECO's hold repair wrote no database"; exit 1; }; \
 	    cp $(FLOW_ECO_BASE_RESULTS)/6_final.sdc $(FLOW_ECO_RESULTS)/6_1_fill.sdc; \
 	    cp $(FLOW_ECO_BASE_RESULTS)/6_final.sdc $(FLOW_ECO_RESULTS)/6_final.sdc; \
 	    $(FLOW_ORFS) FLOW_VARIANT=eco do-6_report do-gds || exit 1; \
 	    echo "flow: eco took $$(( $$(date +%s) - start )) s"; \
 	    echo $$hash > $(FLOW_STAMPS)/eco.hash; \
 	fi
+
+# The ECO on an unrouted base database (ECO_TRIAL_ODB, such as the tree's), globally routed and timed on the
+# router's estimates, to judge the spare plan before the base is routed.
+ECO_TRIAL_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+flow-eco-trial: flow-eco-synth
+	python3 scripts/eco_cones.py $(FLOW_ECO_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_WORK)/eco_trial_cones.tcl \
+	    $(addprefix --liberty ,$(FLOW_ECO_LIBERTY)) $(FLOW_ECO_CONE_ARGS)
+	$(FLOW_ORFS) FLOW_VARIANT=eco_trial run RUN_SCRIPT=$(CURDIR)/flow/eco_spares.tcl RUN_LOG_NAME_STEM=eco_trial \
+	    ECO_BASE_ODB=$(abspath $(ECO_TRIAL_ODB)) ECO_CONES=$(abspath $(FLOW_WORK)/eco_trial_cones.tcl) ECO_TRIAL=1

@@ -103,6 +103,16 @@ utl::info FLW 973 "$clock_buffers clock nets with a slow register clock pin give
 # reached 0.71 ns at an SRAM address pin).
 set_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
 
+# Earlier repairs may have used a delay cell as a buffer on a long net, where its small drive breaks the capacitance
+# limit at sign-off (a dlygate4sd2_1 drove 335 fF against 300). Such cells become buffers; hold buffers, the SRAM
+# clock delays and the spares stay.
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
+    if {[regexp {^(hold|clk_sram_delay|spare_)} [$inst getName]]} continue
+    utl::info FLW 969 "[$inst getName], a [[$inst getMaster] getName] used as a buffer, becomes a sg13g2_buf_4"
+    replace_cell [$inst getName] sg13g2_buf_4
+}
+
 # repair
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -max_passes 10

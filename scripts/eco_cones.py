@@ -218,7 +218,7 @@ def tcl_word(text):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="fan-in cones of an ECO netlist as Tcl lists for flow/eco.tcl")
+    parser = argparse.ArgumentParser(description="fan-in cones of an ECO netlist as Tcl lists for flow/eco_spares.tcl")
     parser.add_argument("eco_netlist")
     parser.add_argument("base_netlist", help="the routed base, whose nets the cones may read")
     parser.add_argument("output")

@@ -1,4 +1,5 @@
-# usage: openroad -exit scripts/loop_slack.tcl with LOOP_ODB, LOOP_SDC and LOOP_LIBS (slow corner) in the environment
+# usage: openroad -exit scripts/loop_slack.tcl with LOOP_ODB, LOOP_SDC and LOOP_LIBS (slow corner) in the environment,
+# and LOOP_GLOBAL_ROUTE to time a database of the tree stage on the global router's estimates
 foreach lib $::env(LOOP_LIBS) {
     read_liberty $lib
 }
@@ -7,11 +8,17 @@ read_db $::env(LOOP_ODB)
 # routed or clock-tree database is timed with its tree, which the constraints propagate only when told.
 if {[info exists ::env(LOOP_SPEF)]} {
     read_spef $::env(LOOP_SPEF)
+} elseif {[info exists ::env(LOOP_GLOBAL_ROUTE)]} {
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    source $::env(FASTROUTE_TCL)
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+    global_route
+    estimate_parasitics -global_routing
 } elseif {![info exists ::env(LOOP_NO_WIRES)]} {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     estimate_parasitics -placement
 }
-if {[info exists ::env(LOOP_SPEF)] || [info exists ::env(LOOP_TREE)]} {
+if {[info exists ::env(LOOP_SPEF)] || [info exists ::env(LOOP_TREE)] || [info exists ::env(LOOP_GLOBAL_ROUTE)]} {
     set ::clock_tree_built 1
 }
 read_sdc $::env(LOOP_SDC)

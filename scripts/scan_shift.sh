@@ -23,7 +23,7 @@ fi
 if [ "$1" = "self-test" ]; then
   netlist=${SCAN_NETLIST:-$flow_netlist}
   [ -f "$netlist" ] || fail "missing netlist $netlist"
-  stitch_log=$(dirname "$netlist" | sed 's#/results/#/logs/#')/3_1_place_gp_skip_io.log
+  stitch_log=$(dirname "$netlist" | sed 's#/results/#/logs/#')/3_3_place_gp.log
   [ -f "$stitch_log" ] || fail "missing stitch log $stitch_log"
   mkdir -p "$out/self_test"
   damages=(scan_broken_chain.sed scan_unknown_input.sed scan_skipped_flop.py)
@@ -92,7 +92,7 @@ done
 # expected lengths
 # They come from the flop counts that the flow printed when it stitched the chains, not from the netlist under test,
 # so that a chain shortened, lengthened or swapped later in the flow shows up as a wrong length.
-stitch_log=${2:-$(dirname "$netlist" | sed 's#/results/#/logs/#')/3_1_place_gp_skip_io.log}
+stitch_log=${2:-$(dirname "$netlist" | sed 's#/results/#/logs/#')/3_3_place_gp.log}
 [ -f "$stitch_log" ] || fail "missing stitch log $stitch_log"
 lengths=()
 for ((chain = 0; chain < chains; chain++)); do

@@ -8,12 +8,16 @@ The block is one flat level, `cps_splitter`, on IHP SG13G2 at 133 MHz, with eigh
 
 ![layout of run 10: four SRAM rows, two logic bands and the hub](doc/images/layout.png)
 
-**Release 1.0: both revisions signed off.** Run 12 built both revisions from a clean clone of commit f08a86f
-with an empty build folder, by one `make signoff SIGNOFF_FLAGS=--record`. Sign-off gave `SIGNOFF PASS` on the base and
-on the ECO revision, and every own check of each passed. `make release` then gave `SIGNOFF PASS` with the release bars
-on both, on the same databases (run R12, record `runs/12_release.rst`). Release 1.0 is the commit tagged `release-1.0`,
-which carries this paragraph; the files that `make signoff` reads are those of f08a86f. What was not run for the
-release is listed under Known weaknesses.
+**Release 1.1 is being built.** At this commit the base carries spare cells and the ECO's entry gates, and the ECO
+revision is a change of metal only on them (`flow/spares.tcl`, `flow/eco_spares.tcl`, `flow/eco_hold.tcl`). The
+trials that settled the spare plan are in `runs/13_spares.rst`. The tables below are still those of release 1.0 and
+do not describe what `make signoff` gives at this commit; its first clean run is the release run of 1.1.
+
+**Release 1.0** is commit d102fa6, whose files that `make signoff` reads are those of commit f08a86f. Run 12 built both
+revisions from a clean clone of f08a86f with an empty build folder, by one `make signoff SIGNOFF_FLAGS=--record`, and
+sign-off gave `SIGNOFF PASS` on the base and on the ECO revision, with every own check passing. `make release` then
+gave `SIGNOFF PASS` with the release bars on both (run R12, record `runs/12_release.rst`). Release 1.0 is rebuilt from
+its commit.
 
 ## Targets and results
 
@@ -61,12 +65,19 @@ version with `scripts/prove_equal.sh MODULE cdea9fb`.
 
 ## Netlist freeze
 
-The netlist is frozen at commit f618e2f. Run 11's repaired database (`make flow-repair`, variant `repair`) is the base
-of the ECO revision, and `make` rebuilds it byte for byte from the committed files at the pinned 6 threads
-(`runs/10_clean_rebuild.rst`). From freeze on, a change to the base's RTL, constraints or flow needs a reason from a
-report, a review or a failing test, and reruns the whole sign-off of both revisions. The ECO revision changes none of
-those files: its RTL and bench are the patches in `eco/`, and its layout is the script `flow/eco.tcl` with the repair
-`flow/eco_repair.tcl` on the base's database.
+The netlist was frozen at commit f618e2f for release 1.0, whose base `make` rebuilt byte for byte from the committed
+files at the pinned 6 threads (`runs/10_clean_rebuild.rst`). From freeze on, a change to the base's RTL, constraints or
+flow needs a reason from a report, a review or a failing test, and reruns the whole sign-off of both revisions.
+
+Release 1.1 changes the base's flow and constraints after the freeze, for one review finding: as built in release
+1.0 the two revisions share no mask, since the ECO added, moved and resized cells, and the block had no spare cells,
+so a fix found after the base masks are cut would need a new full mask set (design review rows T1 to T4). The base
+now carries spare cells and the ECO's entry gates (`flow/spares.tcl`), the sizes that the 1.0 ECO gave seven base cells
+on the wait's paths, and the loop's flow margin on the registers that the wait reaches behind the entry gates
+(`constraints/cps_splitter.sdc`, mode flow only). The post-route repair also turns delay cells that earlier repairs used
+as buffers into buffers (`flow/repair.tcl`). The RTL is unchanged. The ECO revision changes none of the base's files:
+its RTL and bench are the patches in `eco/`, and its layout is `flow/eco_spares.tcl` and `flow/eco_hold.tcl` on the
+base's database.
 
 ## ECO revision
 
@@ -76,11 +87,15 @@ issue unit files nothing while its free list is empty (design review row S5, ben
 issue unit gains a seven-bit count of blocks in use, and the wait enters only as gates after existing registers'
 outputs (the stall copies, the intake's ready, and the issue units' `fresh` and `free_any`).
 
-`make flow-eco` synthesizes the patched RTL with the flow's own script, copies the counters' and the wait's cones from
-that netlist into the base database, gates the registers' readers, stitches the 14 new flops into existing scan chains
-and hangs them on existing clock leaves, routes only the touched nets, and repairs the result against sign-off's
-extraction of it. The ECO sign-off configuration is `signoff/cps_splitter_eco.toml`: the same locked limits, and a
-`[frozen]` table against the base's database.
+In release 1.1, `make flow-eco` synthesizes the patched RTL with the flow's own script and builds the counters' and
+the wait's cones from the base's spare cells (`flow/eco_spares.tcl`). The 14 counter bits take spare scan flops that
+are already on the register tree and in the scan chains, each cone gate takes the nearest free spare of its type (or
+a stronger one of its function for the gates nearest the wait), the entry gates' tied inputs move to the wait, spare
+buffers carry the wait to the far entry gates, and spare diodes mend antennas. Only the nets whose pins changed are
+routed again. Sign-off then extracts the result, and spare delay cells mend hold against that extraction
+(`flow/eco_hold.tcl`). No cell is added, moved, resized or removed, fill included. The ECO sign-off configuration is
+`signoff/cps_splitter_eco.toml`: the same locked limits, and a `[frozen]` table that keeps the base's placement and
+base layers, so that sign-off itself shows a change of metal only. The tables below are still release 1.0's.
 
 The ECO revision's figures come from run 12, the whole `signoff run --record` of `signoff/cps_splitter_eco.toml` and
 the own checks inside the clean `make signoff` (record `runs/12_release.rst`). Its database is byte for byte that of
@@ -120,9 +135,10 @@ in `$PDK_ROOT`. The Murphi models need Rumur (Debian package `rumur`).
 | `make ci` | the test command: bench, coverage, mutants and lock through `signoff`, the RTL workload trace check, the flow through global placement with its checks, and `signoff --early` on the placed database |
 | `make flow-final` | synthesis to GDS, each stage redone when its inputs' content changes |
 | `make flow-repair` | the post-route repair against sign-off's extraction, as the variant `repair` |
-| `make eco-copy`, `make flow-eco` | the ECO revision's patched sources in `build/eco`, and its layout on the repaired base, as the variant `eco` |
+| `make eco-copy`, `make flow-eco` | the ECO revision's patched sources in `build/eco`, and its layout on the repaired base's spares, as the variant `eco` |
+| `make flow-eco-trial` | the ECO on an unrouted base database (`ECO_TRIAL_ODB`, by default the tree's), globally routed and timed on the router's estimates |
 | `make prove-eco` | the SBY proofs that mutant 100 of the ECO revision changes no output and that a block of each pass always stays free |
-| `make signoff` | both revisions from a clean checkout to GDS, both `signoff run`s side by side (`SIGNOFF_FLAGS=--record` records them), and the project's own checks on each: scan shift, four-state reset, clock tree, TopMetal2, utilization, loop slack, netlist trace and views |
+| `make signoff` | both revisions from a clean checkout to GDS, both `signoff run`s side by side (`SIGNOFF_FLAGS=--record` records them), and the project's own checks on each: scan shift, four-state reset, clock tree, TopMetal2, utilization, loop slack (for the base also at global route), netlist trace and views |
 | `make release` | `signoff run --release` on both revisions, which sign-off takes only in a run of its own |
 | `make checks REVISION=eco` | one revision's own checks alone |
 | `make selftest` | each own check on the bad inputs that it must reject |
