@@ -253,23 +253,18 @@ the wait reaches them behind the entry gates and a change of metal cannot resize
 Revisions
 ---------
 
-The ECO revision has the ports, pins, outline, power grid and clock tree of the base, so the chip takes either one
-without change. It differs in behaviour and in registers.
+The ECO revision has the ports, pins, outline, power grid, clock tree and every cell of the base, fill included, so it
+shares every base layer with the base and differs only in metal. The chip takes either one without change.
 
 * Behaviour: a crossing character waits in front of its first fill shot while fewer than seven blocks are free in a
   pass, and the data preparation keeps the fill shots pending from earlier shots within 57 blocks (the base: 64). The
   status bit of a pass's free-list stall is also set by a wait.
 * Registers: each issue unit adds a seven-bit count of blocks in use, ``u_issue_a.used_blocks`` and
-  ``u_issue_b.used_blocks``. These 14 flops are scan flops stitched into existing chains, so chains 3, 4 and 5 hold 749,
-  754 and 752 flops against 747 in the base, and the other chains keep the base's lengths (747, and 60 on chain 8).
-* Timing: each revision has its own views in ``build/views/base`` and ``build/views/eco``. The port budgets and the
-  clock arrivals at the port registers are those of the base in both.
+  ``u_issue_b.used_blocks``. These 14 registers are spare scan flops of the base, which keep their spare names in the
+  layout. Equivalence matches them to the RTL's registers by function.
+* Scan: the spare flops are in the base's chains already, so both revisions have the same nine chains: 758, 751, 756,
+  755, 751, 769, 749 and 751 flops on ``clk``, and 60 on ``clk_ring``.
+* Timing: each revision has its own views in ``build/views/base`` and ``build/views/eco``. Release 1.1's base views
+  replace release 1.0's, since the spares, the entry gates and the new repair change the base's timing and clock
+  arrivals.
 
-The ECO's 162 cells and 13 antenna diodes lie between the issue units and along the nets to the stall copies and the
-intake. Eleven base cells changed size in the repair, and six of them moved in legalization. The picture marks added
-cells in red and moved or resized ones in blue, with the SRAMs in grey, from run 12's databases (filler left out):
-
-.. image:: images/eco_changes.png
-
-It is drawn by ``scripts/eco_picture.py`` from the two revisions' DEF files and the ECO's GDS, with the usage given in
-its first line.

@@ -103,6 +103,9 @@ utl::info FLW 973 "$clock_buffers clock nets with a slow register clock pin give
 # reached 0.71 ns at an SRAM address pin).
 set_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
 
+# Delay cells serve hold alone: as a fanout buffer, a dlygate4sd3_1 drove 800 um to an SRAM input at 0.74 ns of slew.
+set_dont_use [get_lib_cells */sg13g2_dlygate*]
+
 # Earlier repairs may have used a delay cell as a buffer on a long net, where its small drive breaks the capacitance
 # limit at sign-off (a dlygate4sd2_1 drove 335 fF against 300). Such cells become buffers; hold buffers, the SRAM
 # clock delays and the spares stay.
@@ -116,7 +119,9 @@ foreach inst [$block getInsts] {
 # repair
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -max_passes 10
-repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
+# Rerouting the touched nets has cost a repaired hold path 50 ps against sign-off's extraction, hence the margin.
+unset_dont_use [get_lib_cells */sg13g2_dlygate*]
+repair_timing -hold -hold_margin 0.08 -skip_buffer_removal
 
 # Only new and resized cells move in legalisation, so the rest of the routing stays valid.
 set changed {}

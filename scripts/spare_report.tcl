@@ -1,4 +1,5 @@
-# usage: openroad -exit scripts/spare_report.tcl with SPARE_ODB in the environment
+# usage: openroad -exit scripts/spare_report.tcl with SPARE_ODB, and SPARE_CSV for a list of the spares and entry
+# gates with their places
 # Counts the spare cells of a database by cluster kind and type, used and free. A spare is used once its output
 # drives a net (a flop: once its D leaves the spare tie, a diode: once its pin is on a net).
 read_db $::env(SPARE_ODB)
@@ -14,6 +15,7 @@ proc on_spare_tie {net} {
 
 set spares 0
 set counts [dict create]
+set rows {}
 foreach inst [$block getInsts] {
     set property [odb::dbStringProperty_find $inst spare]
     set master [[$inst getMaster] getName]
@@ -34,7 +36,23 @@ foreach inst [$block getInsts] {
         }
     }
     dict incr counts "$kind $master [expr {$used ? "used" : "free"}]"
+    lassign [$inst getLocation] x y
+    lappend rows [list [$inst getName] $master $kind [expr {$used ? "used" : "free"}] $x $y]
     dict incr counts "all $master [expr {$used ? "used" : "free"}]"
+}
+foreach inst [$block getInsts] {
+    if {[string match entry_* [$inst getName]] && ![string match entry_tie_* [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        lappend rows [list [$inst getName] [[$inst getMaster] getName] entry_gate base $x $y]
+    }
+}
+if {[info exists ::env(SPARE_CSV)]} {
+    set stream [open $::env(SPARE_CSV) w]
+    puts $stream "name,master,cluster,state,x_dbu,y_dbu"
+    foreach row $rows {
+        puts $stream [join $row ,]
+    }
+    close $stream
 }
 if {$spares == 0} {
     puts "spare_report: no spare cell in $::env(SPARE_ODB)"
