@@ -196,7 +196,14 @@ checks:
 	    workload_trace views) $(if $(filter base,$(REVISION)),loop_slack_route_base))
 
 # each own check on the bad inputs that it must reject
-SELFTEST_STEPS = workload_trace scan_shift clock_tree topmetal2 flow_cases
+SELFTEST_STEPS = workload_trace scan_shift clock_tree topmetal2 loop_slack flow_cases
+
+# The loop slack verdict must reject a log whose slack is short of the limit and a log without the figure.
+loop_selftest = ( mkdir -p $(STEP_LOGS)/openroad && for case in short missing; do \
+    cp tests/cases/loop_slack_$$case.log $(STEP_LOGS)/openroad/loop_case.log || exit 1; \
+    if $(call loop_verdict,loop_case,$(base_LOOP_SLACK_LIMIT), at global route); then \
+        echo "loop slack check passed tests/cases/loop_slack_$$case.log"; exit 1; fi; \
+    done; echo "loop slack check rejects tests/cases/loop_slack_short.log and loop_slack_missing.log" )
 
 selftest: STEP_LOGS = build/signoff/selftest
 selftest:
@@ -206,6 +213,7 @@ selftest:
 	$(call step,scan_shift,scripts/scan_shift.sh self-test)
 	$(call step,clock_tree,scripts/clock_tree_report.sh self-test)
 	$(call step,topmetal2,$(PYTHON_EXE) scripts/topmetal2_check.py --self-test)
+	$(call step,loop_slack,$(loop_selftest))
 	$(call step,flow_cases,$(MAKE) --no-print-directory flow-cases)
 	$(call step_summary,$(SELFTEST_STEPS))
 

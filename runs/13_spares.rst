@@ -133,3 +133,30 @@ margin.
 
 The hold misses are mended by ``flow/eco_hold.tcl``, which reads sign-off's extraction of the routed ECO and puts the
 nearest free spare delay cell in front of each endpoint within 20 ps of hold, in sign-off's functional mode.
+
+Plan C
+------
+
+Plan C's base came out of ``make flow-repair`` with two sign-off misses of its own (``signoff run --only timing``,
+``build/signoff/b13_base_timing``): hold by 0.8 ps at ``u_merger_a.strobe[94]/SCD``, a path that the repair had left at
++0.051 ns before it rerouted the touched nets, and the slew at ``u_outline_store.u_bank_0.u_macro/A_DIN[27]``, 0.736 ns
+against 0.595 ns, driven over 800 um by a ``dlygate4sd3_1`` that the repair itself had chosen as a fanout buffer. The
+post-route repair now keeps delay cells for hold alone and repairs hold against 0.08 ns. Run again on the same routed
+base (variant ``repair2``), it passes every timing and electrical check (``build/signoff/b13_base_timing2``): setup
++0.027 ns, hold +0.008 ns, register skew 0.736 ns.
+
+The ECO stage on plan C's first base (``build/flow_c_eco``), with ``flow/eco_hold.tcl`` after sign-off's extraction,
+was judged by ``signoff run --only logic,timing,layout`` (``build/signoff/b13_eco``):
+
+- frozen (placement and base layers kept), equivalence, structure, crossings, antenna, routing and hold pass; the hold
+  stage put five spare delay cells in front of the endpoints within 20 ps, among them the 1 ps miss of
+  ``u_merger_a.strobe[94]/SCD``
+- setup misses by 0.384 ns at ``u_merger_b.sealed[8]`` (213 endpoints), 0.27 ns better than on plan B's base
+- ``shot_ready`` misses its output budget by 0.262 ns: the wait reaches the intake's entry gate through five spare
+  ``buf_8`` repeaters and the entry cluster's buffer
+- the slew miss of the first base's SRAM input, which the repaired base no longer has
+
+These two setup misses stand in ``signoff/pending`` for the release. A fourth attempt needs a better-placed spare plan,
+not another mapping: the compare's gates must stand within a few microns of each other, which a cluster spread by the
+detailed placement among the logic cannot give. The plan for it is a compact compare cluster laid on legal sites and
+fixed before the detailed placement, beside (not inside) the loop's logic, and ``buf_16`` repeaters on the way west.

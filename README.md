@@ -124,6 +124,11 @@ slow edge, and routes again only the nets that it touched. The flow repairs the 
 0.5 ns more uncertainty, so that the loop keeps the margin that the ECO's counter and compare need. Runs 07 to 10 in
 `runs/` give the steps and their figures.
 
+For release 1.1 the flow also adds the spare cells and entry gates after the global placement, repairs the registers
+that the ECO's wait reaches behind the entry gates against the same margin (the mergers' strobes and seals and the
+issue units' queue tables against 1.0 ns), keeps delay cells out of the post-route repair's buffering and repairs hold
+there against 0.08 ns. `runs/13_spares.rst` gives the trials of the spare plan and the misses that led to each change.
+
 ## Using it
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
