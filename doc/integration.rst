@@ -200,6 +200,43 @@ from the counters beside the issue units to the stall copies, to the mergers and
      - a 10 by 6 grid over the core, off the SRAMs, for fixes not yet known
      - 12 cells each: a scan flop, the common gates, a ``mux2_1``, ``buf_4``, ``buf_8``, a delay cell and a diode
 
+The plan holds 888 spare cells, 2.3% of the base's 38,057 logic cells, with 265 tie cells for their inputs, and 19
+entry gates with a tie cell each. The figure follows from the 1.0 ECO's 175 cells: the clusters near the loop hold each
+of its types about twice over, so that a second fix of the same kind still finds cells there, and the grid adds one of
+each common type about every 240 um for fixes not yet known. The types and counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Count
+     - Type
+     - Count
+   * - ``sdfrbpq_1``, ``sdfrbpq_2``
+     - 58, 6
+     - ``buf_4``, ``buf_8``, ``buf_16``
+     - 48, 100, 27
+   * - ``inv_1``, ``inv_4``
+     - 65, 6
+     - ``dlygate4sd3_1`` (hold)
+     - 82
+   * - ``nand2_1``, ``nand2_2``, ``nand2b_1``, ``nand3_1``
+     - 65, 4, 5, 8
+     - ``antennanp`` (diode)
+     - 82
+   * - ``nor2_1``, ``nor2_2``, ``nor2b_1``, ``nor2b_2``
+     - 52, 4, 15, 4
+     - ``xor2_1``, ``xnor2_1``
+     - 60, 16
+   * - ``nor3_1``, ``nor3_2``
+     - 4, 4
+     - ``o21ai_1``, ``a21oi_1``, ``a21oi_2``
+     - 58, 52, 2
+   * - ``or2_1``, ``or2_2``, ``and2_1``
+     - 13, 2, 4
+     - ``mux2_1``
+     - 42
+
 The clusters stand beside the loop's logic, at the registers where the wait enters, rather than among the issue units'
 allocation logic, and the detailed placement spreads each cluster over about 100 um among the logic around it. Every
 spare gate has its inputs tied low, through tie cells of at most six loads each, and its output open; diodes have their
@@ -246,9 +283,55 @@ Each tie cell carries the name of its wait as the property ``entry_control``.
      - nothing is filed while the pass waits
 
 The base also carries the sizes that the release 1.0 ECO's repair gave seven base cells on the wait's paths
-(``_40855_``, ``_40955_``, ``_41650_``, ``_43312_``, ``_43424_``, ``_66419_`` and ``_66449_``), and the flow repairs
-the mergers' strobes and seals and the issue units' queue and link tables against the loop's 0.5 ns margin too, since
+(``_40855_``, ``_40955_``, ``_41650_``, ``_43312_``, ``_43424_``, ``_66419_`` and ``_66449_``). The flow repairs the
+issue units' link tables and the mergers' read queues and commits against the loop's 0.5 ns margin, and the mergers'
+strobes and seals and the issue units' queue tables, behind 5 ns of logic after the entry gates, against 1.0 ns, since
 the wait reaches them behind the entry gates and a change of metal cannot resize their paths.
+
+Spares used by the ECO
+~~~~~~~~~~~~~~~~~~~~~~
+
+In run 14 the ECO revision uses 124 of the 888 spares and leaves 764 free (``scripts/spare_report.tcl`` on the ECO's
+database). The 14 counter bits take the six ``sdfrbpq_2`` and eight ``sdfrbpq_1`` of the counters cluster. The 85
+gates of the counters and the compare stay in the counters and compare clusters, the gates nearest the wait on the
+cluster's stronger spares (three ``inv_4``, two ``nor2_2``, two ``nor3_2``, an ``a21oi_2`` and a ``nand2_2``). Twenty
+four ``buf_8`` carry the wait and the far base signals: ten in the entry clusters, six in the way clusters, seven in the
+grid and one in the compare cluster. One grid delay cell mends hold in front of ``u_merger_b.strobe_in_slot[1]``, and no
+diode was needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Used
+     - Free
+     - Free flops, gates, buffers, delay cells, diodes
+   * - compare
+     - 15
+     - 27
+     - 0, 20, 7, 0, 0
+   * - counters
+     - 85
+     - 78
+     - 8, 50, 8, 6, 6
+   * - entry (9)
+     - 10
+     - 89
+     - 0, 36, 17, 18, 18
+   * - way (16)
+     - 6
+     - 74
+     - 0, 0, 42, 16, 16
+   * - grid (42)
+     - 8
+     - 496
+     - 42, 294, 77, 41, 42
+
+The picture marks the spares that the ECO uses in red, the free spares in blue and the entry gates in green, with the
+SRAMs and the outline in grey (``scripts/spare_picture.py`` on run 14's ECO database, with the usage given in its first
+line):
+
+.. image:: images/spares.png
 
 Revisions
 ---------

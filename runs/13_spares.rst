@@ -160,3 +160,14 @@ These two setup misses stand in ``signoff/pending`` for the release. A fourth at
 not another mapping: the compare's gates must stand within a few microns of each other, which a cluster spread by the
 detailed placement among the logic cannot give. The plan for it is a compact compare cluster laid on legal sites and
 fixed before the detailed placement, beside (not inside) the loop's logic, and ``buf_16`` repeaters on the way west.
+
+Release run
+-----------
+
+Run 14 (``runs/14_release.rst``) is the clean ``make signoff`` of plan C with the new post-route repair. Its base is
+byte for byte the ``repair2`` database above, and its ECO revision misses setup by 0.613 ns and ``shot_ready`` by
+0.493 ns, worse than on plan C's first base, whose post-route repair differed. Its compare chain drives 50 to 75 fF a
+gate, the counter bit's inverter alone 76 fF.
+Plan C's base keeps 0.477 ns of routed loop slack, against 0.565 ns on plan B's: the 1.0 ns margin on the mergers'
+registers took repair effort from the loop. The next attempt therefore goes back to plan B's margins and changes the
+spare plan instead, as the last section of plan C says.

@@ -20,3 +20,12 @@ E4,6f15f03,ECO whole sign-off (R-eco4); SIGNOFF PASS and own checks pass,0.084,0
 12,f08a86f (clean clone),make signoff: base SIGNOFF PASS and own checks pass; repeats run 11 byte for byte,0.054,0,0.010,0,0,881241,0.547,12_release.rst
 12-eco,f08a86f (clean clone),make signoff: ECO SIGNOFF PASS and own checks pass; repeats R-eco4 byte for byte,0.084,0,0.0128,0,0,884398,0.333,12_release.rst
 R12,f08a86f (run 12's databases),make release: signoff run --release on both revisions; SIGNOFF PASS on each,,,,,,,,12_release.rst
+T-A4,6c4f870 (plan A; build/flow),ECO trial at global route on the spare base (flow estimate); setup fails,-1.523,-447.8,,,,,,13_spares.rst
+T-B8,6c4f870 (plan B; build/flow_b),ECO trial at global route on the spare base (flow estimate); setup fails,-0.855,-87.2,,,,,,13_spares.rst
+13-B,6c4f870 (plan B; build/flow_b),post-route repair and whole sign-off of the spare base; capacitance and record fail,0.075,0,0.0008,0,0,899660,0.565,13_spares.rst
+13-B3,6c4f870 (plan B; build/flow_b_eco3),ECO as a change of metal only; sign-off logic timing layout; frozen passes; setup and hold fail,-0.652,,-0.002,0,,,,13_spares.rst
+13-C,a8a62bc (plan C; build/flow_c repair2),post-route repair and whole sign-off of the spare base; all but record pass,0.027,0,0.008,0,0,902245,0.477,13_spares.rst
+13-C-eco,6c4f870 (plan C first base; build/flow_c_eco),ECO with the hold stage; sign-off logic timing layout; hold passes; setup and shot_ready fail,-0.384,,,0,,,,13_spares.rst
+14,09428e8 (clean clone),make signoff: base SIGNOFF PASS; own checks pass but routed loop slack,0.027,0,0.008,0,0,902245,0.477 (routed); 0.637 (global route),14_release.rst
+14-eco,09428e8 (clean clone),make signoff: ECO as a change of metal only; SIGNOFF OPEN (setup and shot_ready pending); loop slack own check fails,-0.613,-97.38,0.017,0,0,902245,-0.474,14_release.rst
+R14,09428e8 (run 14's databases),signoff run --release on both: base SIGNOFF PASS; ECO refused for its open items,,,,,,,,14_release.rst

@@ -8,10 +8,16 @@ The block is one flat level, `cps_splitter`, on IHP SG13G2 at 133 MHz, with eigh
 
 ![layout of run 10: four SRAM rows, two logic bands and the hub](doc/images/layout.png)
 
-**Release 1.1 is being built.** At this commit the base carries spare cells and the ECO's entry gates, and the ECO
-revision is a change of metal only on them (`flow/spares.tcl`, `flow/eco_spares.tcl`, `flow/eco_hold.tcl`). The
-trials that settled the spare plan are in `runs/13_spares.rst`. The tables below are still those of release 1.0 and
-do not describe what `make signoff` gives at this commit; its first clean run is the release run of 1.1.
+**Release 1.1 is not declared.** It puts spare cells and the ECO's entry gates into the base and makes the ECO
+revision a change of metal only on them, so that both revisions share every base layer (`flow/spares.tcl`,
+`flow/eco_spares.tcl`, `flow/eco_hold.tcl`). Run 14, one clean `make signoff SIGNOFF_FLAGS=--record` of commit
+09428e8 beside the locked limits (record `runs/14_release.rst`), gives the base `SIGNOFF PASS`, but the base's routed
+loop slack is 0.477 ns against the 0.5 ns that design review row R10 keeps for the ECO. The ECO revision gives
+`SIGNOFF OPEN`: its `[frozen]` table holds placement and base layers and passes, and setup at the slow corner and
+`shot_ready`'s output budget miss, as `signoff/pending` lists. Three spare plans were tried for it
+(`runs/13_spares.rst`). The release bars (`signoff run --release`, as `make release` runs them) give the base
+`SIGNOFF PASS` and refuse the ECO revision for its open items. The tables below give what is closed and open for each
+revision.
 
 **Release 1.0** is commit d102fa6, whose files that `make signoff` reads are those of commit f08a86f. Run 12 built both
 revisions from a clean clone of f08a86f with an empty build folder, by one `make signoff SIGNOFF_FLAGS=--record`, and
@@ -21,38 +27,47 @@ its commit.
 
 ## Targets and results
 
-The base's figures are from run 12, whose repaired database is byte for byte that of run 11, the clean rebuild of
-commit f618e2f (records `runs/12_release.rst` and `runs/10_clean_rebuild.rst`). WNS and TNS are per mode at each corner; the fast corner's setup and the slow corner's
-hold have more slack than shown here. The ECO revision's own table follows.
+The base's figures are from run 14, the clean `make signoff` of release 1.1 (record `runs/14_release.rst`), and the
+last column gives release 1.0's from run 12 for comparison. WNS and TNS are per mode at each corner; the fast corner's
+setup and the slow corner's hold have more slack than shown here. The ECO revision's own table follows.
 
-| target | limit | result | run |
+| target | limit | result, run 14 | run 12 |
 |---|---|---|---|
-| setup, func, slow corner | slack >= 0 at 7.52 ns | WNS +0.054 ns, TNS 0 | 12 |
-| setup, shift, slow corner | slack >= 0 at 40 ns | WNS +15.30 ns, TNS 0 | 12 |
-| hold, func and shift, fast corner | slack >= 0 | WNS +0.010 ns, TNS 0 | 12 |
-| setup and hold, typical corner | slack >= 0 | +1.067 ns and +0.106 ns | 12 |
-| placed slow-corner WNS (flow estimate, with the loop margin) | >= -0.38 ns | 0.00 ns | 12 |
-| fill-shot loop slack, slow corner, routed | >= 0.5 ns | +0.547 ns | 12 |
-| peak rate | >= 1000 per mille | 1000 | 12 |
-| non-crossing latency | <= 8 cycles | 6 | 12 |
-| static IR drop per rail, fed at 264 points | <= 3% | 0.113% VDD, 0.100% VSS | 12 |
-| starting utilization | 53% | 52.9% at the floorplan, 59.0% routed | 12 |
-| core | derived at 53% | 2356.80 by 1179.36 um | 12 |
-| global-route overflow | 0 | 0 | 12 |
-| router violations, DRC markers | 0 | 0, 0 | 12 |
-| LVS, antenna, equivalence, gate-level simulation | clean | clean | 12 |
-| clock slew at the register pins, typical | <= 150 ps | 99.6 ps | 12 |
-| clock skew at the registers, slow | | 0.598 ns (`scripts/clock_tree_report.sh`; cause in `runs/09_clock_tree.rst`) | 12 |
-| SRAM clock lead, slow | 0.5 to 1 ns | 0.873 ns | 12 |
-| line and branch coverage | >= 90% | 100%, 98.3% | 12 |
-| mutants caught | >= 85%, >= 70% | 30 of 30, 20 of 20 | 12 |
-| scan shift, nine chains | every chain | pass (8 of 747 flops, 1 of 60) | 12 |
-| workload trace, RTL and routed netlist | cycle for cycle | 3704 lines reproduced | 12 |
-| TopMetal2 | nothing drawn, TM2.bR | 0 shapes | 12 |
-| cells | about 30,000 planned; corrected to the measured 38,057 at `CLIP_LANES` = 7 | 38,057 logic cells, 6,036 registers (sign-off's count) | 12 |
-| power on the workload | | 61.1 mW at the typical corner | 12 |
-| `CLIP_LANES` | 4 to 7, 7 planned | 7, because below 7 lanes three large outlines ahead of a shot put it 9 cycles after acceptance, against the limit of 8 (`runs/01_first_synthesis.rst`) | 01 |
-| die area | at most 2,920,000 um2 | 2,911,836 um2 | 12 |
+| setup, func, slow corner | slack >= 0 at 7.52 ns | WNS +0.027 ns, TNS 0 | +0.054 ns |
+| setup, shift, slow corner | slack >= 0 at 40 ns | WNS +15.47 ns, TNS 0 | +15.30 ns |
+| hold, func and shift, fast corner | slack >= 0 | WNS +0.008 ns, TNS 0 | +0.010 ns |
+| setup and hold, typical corner | slack >= 0 | +0.946 ns and +0.084 ns | +1.067 ns and +0.106 ns |
+| placed slow-corner WNS (flow estimate, with the loop margins) | >= -0.38 ns | +0.15 ns | +0.16 ns |
+| fill-shot loop slack, slow corner, routed | >= 0.5 ns | **+0.477 ns, missed** | +0.547 ns |
+| fill-shot loop slack, slow corner, global route | >= 0.5 ns | +0.637 ns | +0.760 ns |
+| peak rate | >= 1000 per mille | 1000 | 1000 |
+| non-crossing latency | <= 8 cycles | 6 | 6 |
+| static IR drop, fed at 264 points | <= 3% | 0.181% | 0.113% |
+| starting utilization | 53% | 52.9% at the floorplan, 59.7% routed | 52.9%, 59.0% |
+| core | derived at 53% | 2356.80 by 1179.36 um | same |
+| global-route overflow | 0 | 0 | 0 |
+| router violations, DRC markers | 0 | 0, 0 | 0, 0 |
+| LVS, antenna, equivalence, gate-level simulation | clean | clean | clean |
+| clock slew at the register pins, typical | <= 150 ps | 117.2 ps | 99.6 ps |
+| clock skew at the registers, slow | | 0.736 ns | 0.598 ns |
+| line and branch coverage | >= 90% | 100%, 98.3% | 100%, 98.3% |
+| mutants caught | >= 85%, >= 70% | 30 of 30, 20 of 20 | same |
+| scan shift, nine chains | every chain | pass (chains of 758, 751, 756, 755, 751, 769, 749 and 751 flops, and 60) | pass |
+| workload trace, RTL and routed netlist | cycle for cycle | 3704 lines reproduced | 3704 lines |
+| TopMetal2 | nothing drawn, TM2.bR | 0 shapes | 0 shapes |
+| cells | about 30,000 planned; corrected to the measured 38,057 at `CLIP_LANES` = 7 | 38,057 logic cells and 6,036 registers (sign-off's count), 56,846 placed | 38,057; 55,556 placed |
+| spare cells | about 2 to 3% of the cell count | 888 (2.3% of the logic cells), 64 of them flops, with 265 tie cells and 19 entry gates | none |
+| cell area | | 902,245 um2 | 881,241 um2 |
+| power on the workload | | 62.5 mW at the typical corner | 61.1 mW |
+| hold buffers | | 1,269 | 1,281 |
+| `CLIP_LANES` | 4 to 7, 7 planned | 7, because below 7 lanes three large outlines ahead of a shot put it 9 cycles after acceptance, against the limit of 8 (`runs/01_first_synthesis.rst`) | 7 |
+| die area | at most 2,920,000 um2 | 2,911,836 um2 | same |
+
+The spares cost the base 27 ps of setup, 2 ps of hold, 0.14 ns more register skew, 70 ps of the routed loop slack,
+2.4% of cell area and 2.2% of power. The loop path that misses R10 runs from the outline store's capture registers
+through the stall term into `u_outline_store.first_bank_stall`, whose clock arrives 0.36 ns before the launching one.
+Plan B's base, which repaired the mergers' strobes and seals against 0.5 ns of margin rather than 1.0 ns, kept 0.565 ns
+(`runs/13_spares.rst`).
 
 The design has one level, so flat timing across a hierarchy does not apply.
 
@@ -95,25 +110,33 @@ buffers carry the wait to the far entry gates, and spare diodes mend antennas. O
 routed again. Sign-off then extracts the result, and spare delay cells mend hold against that extraction
 (`flow/eco_hold.tcl`). No cell is added, moved, resized or removed, fill included. The ECO sign-off configuration is
 `signoff/cps_splitter_eco.toml`: the same locked limits, and a `[frozen]` table that keeps the base's placement and
-base layers, so that sign-off itself shows a change of metal only. The tables below are still release 1.0's.
+base layers, so that sign-off itself shows a change of metal only.
 
-The ECO revision's figures come from run 12, the whole `signoff run --record` of `signoff/cps_splitter_eco.toml` and
-the own checks inside the clean `make signoff` (record `runs/12_release.rst`). Its database is byte for byte that of
-attempt 4 in the ECO stage's trial folder (R-eco4), whose attempts are recorded in `runs/11_eco.rst`.
+The ECO revision's figures come from run 14, the whole `signoff run --record` of `signoff/cps_splitter_eco.toml` and
+the own checks inside the clean `make signoff` of commit 09428e8 (record `runs/14_release.rst`). Release 1.0's ECO,
+which added, moved and resized cells, is in `runs/12_release.rst`.
 
 | target | limit | result | run |
 |---|---|---|---|
-| setup, func, slow corner | slack >= 0 | WNS +0.084 ns, TNS 0; `shot_ready` +0.183 ns | 12 |
-| hold, fast corner | slack >= 0 | +0.013 ns | 12 |
-| fill-shot loop slack, slow corner, routed, with the counter and compare | >= 0 | +0.333 ns | 12 |
-| cells added or moved | <= 300 | 162 added, 6 moved (168), 11 resized | 12 |
-| pins, outline, power grid, clock tree | frozen | unchanged but for the 14 new sinks (`[frozen]`) | 12 |
-| equivalence with the resynthesized ECO RTL | proved | pass | 12 |
-| DRC markers, router violations, LVS, antenna | 0, 0, clean, clean | 0, 0, clean, clean | 12 |
-| bench on the ECO copy, coverage, mutants | pass, >= 90%, >= 85% and 70% | 16 of 16; 100% and 98.35%; 29 of 30 and 17 of 20 | 12 |
-| scan shift, nine chains with the new flops | every chain | pass (chains 3, 4, 5 at 749, 754, 752 flops) | 12 |
-| four-state reset, clock tree, TopMetal2, utilization, views | pass | pass | 12 |
-| workload trace on the routed ECO netlist | the frozen trace, cycle for cycle | 3704 lines reproduced (the workload never leaves fewer than 40 blocks free) | 12 |
+| setup, func, slow corner | slack >= 0 | **WNS -0.613 ns, 454 endpoints, open** | 14 |
+| `shot_ready` output budget, func, slow corner | slack >= 0 | **-0.493 ns, open** | 14 |
+| hold, fast corner | slack >= 0 | +0.017 ns | 14 |
+| fill-shot loop slack, slow corner, routed, with the counter and compare | >= 0 | **-0.474 ns, missed** | 14 |
+| cells added, moved, resized, removed | 0 (a change of metal only); added or moved <= 300 | 0, 0, 0, 0 | 14 |
+| placement, base layers, pins, outline, clock tree | frozen | unchanged (`[frozen]`) | 14 |
+| spares used | | 124 of 888 (14 flops, 85 cone gates, 24 `buf_8`, one delay cell) | 14 |
+| equivalence with the resynthesized ECO RTL | proved | pass | 14 |
+| DRC markers, router violations, LVS, antenna | 0, 0, clean, clean | 0, 0, clean, clean | 14 |
+| bench on the ECO copy, coverage, mutants | pass, >= 90%, >= 85% and 70% | 16 of 16; 100% and 98.35%; 29 of 30 and 17 of 20 | 14 |
+| scan shift, nine chains with the used spare flops | every chain | pass (the same nine chains as the base) | 14 |
+| four-state reset, clock tree, TopMetal2, utilization, views | pass | pass; views written | 14 |
+| workload trace on the routed ECO netlist | the frozen trace, cycle for cycle | 3704 lines reproduced (the workload never leaves fewer than 40 blocks free) | 14 |
+
+Both misses have one cause. The wait's compare runs on fixed-size spares that the detailed placement spread over about
+100 um of the counters and compare clusters, so each of its gates drives 50 to 75 fF of wire, and the wait reaches the
+entry gates about 3.3 ns after the counters' clock, against 1.45 ns in release 1.0, whose repair placed and sized those
+gates freely. The next attempt is a better-placed spare plan, a compact compare cluster fixed on legal sites beside
+the counters before the detailed placement, not an edit of the base layers (`runs/13_spares.rst`).
 
 ## How it was closed
 
@@ -157,20 +180,25 @@ and sign-off's recorded figures (`runs/signoff.csv`).
 
 ## Known weaknesses
 
-- The clean `make signoff` of run 12 lay in a folder without the locked limits beside it, so its two sign-off runs
-  report the lock check not applicable. `signoff lock` passes in the repository, and the release runs R12 ran with the
-  lock beside the same databases.
-- The ECO's `[frozen]` table does not keep the base's placement whole: the ECO repair resized 11 cells of the base and
-  legalization moved 6, which the goal of 300 cells added or moved counts.
+- Release 1.1 is not declared. The base's routed loop slack is 0.477 ns, 23 ps short of R10, because the flow's 1.0 ns
+  margin on the mergers' strobes and seals took repair effort from the loop and the stall copy's clock arrives 0.36 ns
+  early. The ECO revision misses setup at the slow corner (-0.613 ns) and `shot_ready`'s budget (-0.493 ns), both in
+  `signoff/pending`, because its compare runs on spread, fixed-size spares.
+- The ECO revision's loop slack with the counter and compare is -0.474 ns against 0: the same wait that misses setup
+  reaches `u_outline_store.first_bank_stall` late.
+- The ECO stage can use only the spares that the base holds. Cells of the ECO keep their spare names
+  (`spare_counters_015_sdfrbpq_1` holds a counter bit), which equivalence matches to the RTL by function.
+- The global router's estimate put a spare mapping 0.9 ns better than sign-off's extraction of the routed result
+  (`runs/13_spares.rst`), so trials at global route rank plans but do not predict the routed slack.
 - Mutants 22, 104, 100 and 102 survive sign-off's mutant run on the ECO revision, because none of them changes what
   its ports show. Mutant 100 is proved equivalent (`make prove-eco`). The other three rest on the ECO's rule that a
   block of each pass always stays free, so that block 63 is never allocated, which `make prove-eco` also proves.
 - The SRAMs are black boxes to DRC and LVS, which use the kit's views.
 - The IR drop is judged for an assumed chip grid (a TopMetal2 strap per rail every 151.2 um). A sparser chip grid
   needs it judged again (integration notes, Supply feed points).
-- Hold at the fast corner keeps only 10 ps. The clock skew at the registers is 0.6 ns at the slow corner: the tree
-  builder balances with a clock wire resistance five times the routed one, and one attempt to correct it cost the loop
-  0.1 ns and was dropped (`runs/09_clock_tree.rst`).
+- Hold at the fast corner keeps only 8 ps in the base. The clock skew at the registers is 0.74 ns at the slow corner:
+  the tree builder balances with a clock wire resistance five times the routed one, and one attempt to correct it cost
+  the loop 0.1 ns and was dropped (`runs/09_clock_tree.rst`).
 - The netlist trace and scan runs add small output delays to the kit's flop models and check function only.
 - The Murphi issue pipeline model works at a size where a character cannot have fill shots left after taking its last
   block, so it cannot show why the ECO needs a seventh free block.
