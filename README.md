@@ -16,8 +16,9 @@ loop slack is 0.477 ns against the 0.5 ns that design review row R10 keeps for t
 `SIGNOFF OPEN`: its `[frozen]` table holds placement and base layers and passes, and setup at the slow corner and
 `shot_ready`'s output budget miss, as `signoff/pending` lists. Three spare plans were tried for it
 (`runs/13_spares.rst`). The release bars (`signoff run --release`, as `make release` runs them) give the base
-`SIGNOFF PASS` and refuse the ECO revision for its open items. The tables below give what is closed and open for each
-revision.
+`SIGNOFF PASS` and refuse the ECO revision for its open items. Later commits change what `make signoff` reads only in
+the recorded figures (`runs/signoff.csv`, written by run 14) and the wording of the pending rows. The tables below give
+what is closed and open for each revision.
 
 **Release 1.0** is commit d102fa6, whose files that `make signoff` reads are those of commit f08a86f. Run 12 built both
 revisions from a clean clone of f08a86f with an empty build folder, by one `make signoff SIGNOFF_FLAGS=--record`, and
