@@ -22,12 +22,9 @@ if {$sdc_mode eq "flow"} {
     # The stall terms and the free list must keep 0.5 ns for the ECO's block counter and compare, so the flow
     # repairs these registers against that much more uncertainty. Sign-off times them at the plain figure. The ECO's
     # wait also reaches the mergers' strobes and seals and the issue units' queue and link tables behind the entry
-    # gates, and a change of metal only cannot resize those paths, so they keep 0.5 ns too, and the longest of them,
-    # 5 ns of merger logic after the issue units' fresh registers, 1 ns.
-    set loop_registers [get_cells -regexp {u_(intake\.stall|outline_store\..*(stall|clip_hold)|clipper\.stall|issue_[ab]\.(stall|fresh|free|queue_|block_needed|mask|pick|g_link)|merger_[ab]\.(stall|read_queue|committed)).*}]
+    # gates, and a change of metal only cannot resize those paths, so they keep 0.5 ns too.
+    set loop_registers [get_cells -regexp {u_(intake\.stall|outline_store\..*(stall|clip_hold)|clipper\.stall|issue_[ab]\.(stall|fresh|free|queue_|block_needed|mask|pick|g_link|g_queue)|merger_[ab]\.(stall|read_queue|committed|strobe|sealed)).*}]
     set_clock_uncertainty -setup 0.7 [get_pins -of_objects $loop_registers -filter "name == CLK"]
-    set wait_registers [get_cells -regexp {u_(issue_[ab]\.g_queue|merger_[ab]\.(strobe|sealed)).*}]
-    set_clock_uncertainty -setup 1.2 [get_pins -of_objects $wait_registers -filter "name == CLK"]
 }
 
 # on-chip variation

@@ -484,6 +484,21 @@ proc buffer_spare {net x y master name} {
     return $buffer
 }
 
+# The root and the repeaters of the wait take a buf_16 where one is free within 100 um of their place, since they
+# drive the long trunks, and a buf_8 otherwise.
+proc trunk_master {x y} {
+    global free
+    if {[dict exists $free sg13g2_buf_16]} {
+        foreach inst [dict get $free sg13g2_buf_16] {
+            lassign [center $inst] sx sy
+            if {[distance_xy $sx $sy $x $y] <= [ord::microns_to_dbu 100]} {
+                return sg13g2_buf_16
+            }
+        }
+    }
+    return sg13g2_buf_8
+}
+
 proc pin_count {net} {
     set pins 0
     foreach iterm [$net getITerms] {
@@ -526,7 +541,7 @@ proc buffer_wait {net} {
             continue
         }
         if {$root eq ""} {
-            set root [buffer_spare $net $driver_x $driver_y sg13g2_buf_8 eco_${name}_root]
+            set root [buffer_spare $net $driver_x $driver_y [trunk_master $driver_x $driver_y] eco_${name}_root]
             lappend nodes [list [[$root findITerm X] getNet] {*}[center $root]]
         }
         set best {}
@@ -542,7 +557,8 @@ proc buffer_wait {net} {
             if {[pin_count $net] >= 8} {
                 utl::error FLW 986 "$name: no node of its tree has room for another branch"
             }
-            set root [buffer_spare $net $driver_x $driver_y sg13g2_buf_8 eco_${name}_root[llength $nodes]]
+            set root [buffer_spare $net $driver_x $driver_y [trunk_master $driver_x $driver_y] \
+                eco_${name}_root[llength $nodes]]
             set best [list 0 [[$root findITerm X] getNet] {*}[center $root]]
             lappend nodes [lrange $best 1 end]
         }
@@ -562,7 +578,8 @@ proc buffer_wait {net} {
             set step [expr {double([ord::microns_to_dbu 400]) / [distance_xy $from_x $from_y $x $y]}]
             set way_x [expr {round($from_x + $step * ($x - $from_x))}]
             set way_y [expr {round($from_y + $step * ($y - $from_y))}]
-            set repeater [buffer_spare $source $way_x $way_y sg13g2_buf_8 eco_${name}_${index}_way[incr hop]]
+            set repeater [buffer_spare $source $way_x $way_y [trunk_master $way_x $way_y] \
+                eco_${name}_${index}_way[incr hop]]
             set source [[$repeater findITerm X] getNet]
             lassign [center $repeater] from_x from_y
             lappend nodes [list $source $from_x $from_y]

@@ -190,10 +190,162 @@ proc cps_spares::entry_d_gate {register control} {
     utl::info FLW 904 "entry gate [$gate getName] (sg13g2_or2_1, D of $name with $control) at ([um $x], [um $y])"
 }
 
+# ---- the compact block
+# The counters and the compare are laid side by side on legal sites of the rows in one block and fixed, so that the
+# detailed placement moves the logic around them rather than spreading them among it: their gates then stand a few
+# microns apart. The block takes the window near (cx, cy) that the global placement filled least, clear of the
+# macros, so that it stands beside the loop's logic rather than inside it.
+proc cps_spares::block_window {cx cy width height} {
+    variable block
+    set bin [ord::microns_to_dbu 5]
+    set core [$block getCoreArea]
+    array set area {}
+    set boxes {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set box [$inst getBBox]
+            set halo [ord::microns_to_dbu 12]
+            lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+            continue
+        }
+        if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        lassign [$inst getLocation] x y
+        set key [expr {$x / $bin}],[expr {$y / $bin}]
+        set cell_area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        if {[info exists area($key)]} {
+            set area($key) [expr {$area($key) + $cell_area}]
+        } else {
+            set area($key) $cell_area
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set reach [ord::microns_to_dbu 120]
+    set step [ord::microns_to_dbu 5]
+    set best {}
+    for {set dy [expr {-$reach}]} {$dy <= $reach} {incr dy $step} {
+        for {set dx [expr {-$reach}]} {$dx <= $reach} {incr dx $step} {
+            set x0 [expr {$cx + $dx - $width / 2}]
+            set y0 [expr {$cy + $dy - $height / 2}]
+            set x1 [expr {$x0 + $width}]
+            set y1 [expr {$y0 + $height}]
+            if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} continue
+            set clear 1
+            foreach box $boxes {
+                lassign $box bx0 by0 bx1 by1
+                if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
+                    set clear 0
+                    break
+                }
+            }
+            if {!$clear} continue
+            set filled 0.0
+            for {set j [expr {$y0 / $bin}]} {$j < $y1 / $bin} {incr j} {
+                for {set i [expr {$x0 / $bin}]} {$i < $x1 / $bin} {incr i} {
+                    if {[info exists area($i,$j)]} {
+                        set filled [expr {$filled + $area($i,$j)}]
+                    }
+                }
+            }
+            # 2 um2 of displaced logic weigh as much as 1 um of distance
+            set cost [expr {$filled + 2.0 * [ord::dbu_to_microns [expr {abs($dx) + abs($dy)}]]}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $x0 $y0 $filled]
+            }
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 914 "spares: no clear window for the compact block near ([um $cx], [um $cy])"
+    }
+    return [lrange $best 1 end]
+}
+
+# The rows of the block from (x0, y0) up, each as y, orientation, first and last x, on the rows' site grid.
+proc cps_spares::block_rows {x0 y0 width count} {
+    variable block
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $y0} continue
+        set site_width [[$row getSite] getWidth]
+        set first [expr {[$box xMin] + (($x0 - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
+        lappend rows [list [$box yMin] [$row getOrient] $first [expr {$first + $width}]]
+    }
+    set rows [lrange [lsort -integer -index 0 $rows] 0 [expr {$count - 1}]]
+    if {[llength $rows] < $count} {
+        utl::error FLW 915 "spares: the core has no $count rows above [um $y0]"
+    }
+    return $rows
+}
+
+proc cps_spares::compact_block {cx cy width clusters} {
+    variable db
+    variable block_rows
+    variable block_x
+    variable block_row
+    variable max_tie_loads
+    set width [ord::microns_to_dbu $width]
+    # the row length that the cells and their ties take, with room for a cell that does not fit a row's end
+    set length 0
+    foreach {name cells} $clusters {
+        set inputs 0
+        foreach {count master_name} $cells {
+            set master [$db findMaster $master_name]
+            incr length [expr {$count * [$master getWidth]}]
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"
+                    && $master_name ne "sg13g2_antennanp"} {
+                    incr inputs $count
+                }
+            }
+        }
+        incr length [expr {(($inputs + $max_tie_loads - 1) / $max_tie_loads) * [[$db findMaster sg13g2_tielo] getWidth]}]
+    }
+    set row_height [ord::microns_to_dbu 3.78]
+    set rows [expr {int(ceil(1.1 * $length / $width)) + 1}]
+    lassign [block_window $cx $cy $width [expr {$rows * $row_height}]] x0 y0 filled
+    set block_rows [block_rows $x0 $y0 $width $rows]
+    set block_row 0
+    set block_x [lindex $block_rows 0 2]
+    utl::info FLW 916 "spares: compact block of [llength $block_rows] rows [um $width] um wide at        ([um $x0], [um $y0]), where the global placement had $filled um2 of cells, [um [expr {abs($x0 + $width / 2 -
+        $cx) + abs($y0 + $rows * $row_height / 2 - $cy)}]] um from the issue units' registers"
+    foreach {name cells} $clusters {
+        cluster $name $cx $cy $cells block
+    }
+}
+
+# the next free site of the block for a cell, fixed there
+proc cps_spares::block_place {inst} {
+    variable block_rows
+    variable block_x
+    variable block_row
+    set width [[$inst getMaster] getWidth]
+    while {$block_x + $width > [lindex $block_rows $block_row 3]} {
+        incr block_row
+        if {$block_row >= [llength $block_rows]} {
+            utl::error FLW 917 "spares: the compact block is full at [$inst getName]"
+        }
+        set block_x [lindex $block_rows $block_row 2]
+    }
+    lassign [lindex $block_rows $block_row] y orient
+    $inst setOrient $orient
+    $inst setLocation $block_x $y
+    $inst setPlacementStatus FIRM
+    incr block_x $width
+}
+
 # ---- spares
 # A cluster's cells are laid in rows of about 40 um around its centre; the detailed placement then legalises them
-# among the logic. Every input is tied low, to tie cells of at most max_tie_loads loads each.
-proc cps_spares::cluster {name cx cy cells} {
+# among the logic. In the compact block they take its next sites instead. Every input is tied low, to tie cells of
+# at most max_tie_loads loads each.
+proc cps_spares::cluster {name cx cy cells {layout rows}} {
     variable block
     variable db
     variable scan_master
@@ -237,8 +389,12 @@ proc cps_spares::cluster {name cx cy cells} {
         incr index
         incr spare_count
         odb::dbStringProperty_create $inst spare $name
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
+        if {$layout eq "block"} {
+            block_place $inst
+        } else {
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+        }
         incr x [$master getWidth]
         if {[$master findMTerm SCD] ne "NULL"} {
             [$inst findITerm CLK] connect $clock_net
@@ -262,6 +418,9 @@ proc cps_spares::cluster {name cx cy cells} {
             if {$tie_loads >= $max_tie_loads} {
                 lassign [new_tie [format spare_tie_%s_%03d $name $index] {*}[$inst getLocation]] tie_inst tie
                 odb::dbStringProperty_create $tie_inst spare $name
+                if {$layout eq "block"} {
+                    block_place $tie_inst
+                }
                 lappend untouchable $tie_inst
                 set tie_loads 0
             }
@@ -364,15 +523,18 @@ proc cps_spares::run {} {
     }
     set counter_x [expr {$x_sum / 4}]
     set counter_y [expr {$y_sum / 4}]
-    cluster compare $counter_x $counter_y {
-        4 sg13g2_nor3_2 4 sg13g2_nor2_2 4 sg13g2_nand2_2 4 sg13g2_nor2b_2 2 sg13g2_a21oi_2 6 sg13g2_inv_4
-        2 sg13g2_or2_2 4 sg13g2_nand3_1 4 sg13g2_o21ai_1 2 sg13g2_buf_4 4 sg13g2_buf_8 2 sg13g2_buf_16
-    }
-    cluster counters $counter_x $counter_y {
-        16 sg13g2_sdfrbpq_1 6 sg13g2_sdfrbpq_2
-        18 sg13g2_xor2_1 16 sg13g2_xnor2_1 14 sg13g2_nand2_1 14 sg13g2_inv_1 12 sg13g2_o21ai_1 10 sg13g2_nor2_1
-        10 sg13g2_a21oi_1 4 sg13g2_nand3_1 4 sg13g2_nor3_1 6 sg13g2_nor2b_1 5 sg13g2_nand2b_1 4 sg13g2_or2_1
-        4 sg13g2_and2_1 4 sg13g2_buf_4 4 sg13g2_buf_8 6 sg13g2_dlygate4sd3_1 6 sg13g2_antennanp
+    # Both share one compact block, the compare's rows next to the flops' rows.
+    compact_block $counter_x $counter_y 60 {
+        compare {
+            4 sg13g2_nor3_2 4 sg13g2_nor2_2 4 sg13g2_nand2_2 4 sg13g2_nor2b_2 2 sg13g2_a21oi_2 6 sg13g2_inv_4
+            2 sg13g2_or2_2 4 sg13g2_nand3_1 4 sg13g2_o21ai_1 2 sg13g2_buf_4 4 sg13g2_buf_8 2 sg13g2_buf_16
+        }
+        counters {
+            6 sg13g2_sdfrbpq_2 16 sg13g2_sdfrbpq_1
+            18 sg13g2_xor2_1 16 sg13g2_xnor2_1 14 sg13g2_nand2_1 14 sg13g2_inv_1 12 sg13g2_o21ai_1 10 sg13g2_nor2_1
+            10 sg13g2_a21oi_1 4 sg13g2_nand3_1 4 sg13g2_nor3_1 6 sg13g2_nor2b_1 5 sg13g2_nand2b_1 4 sg13g2_or2_1
+            4 sg13g2_and2_1 4 sg13g2_buf_4 4 sg13g2_buf_8 6 sg13g2_dlygate4sd3_1 6 sg13g2_antennanp
+        }
     }
 
     # Beside each entry point (points within 100 um share one): the wait's buffers, hold delays and diodes.
