@@ -24,7 +24,25 @@ if {$sdc_mode eq "flow"} {
     # wait also reaches the mergers' strobes and seals and the issue units' queue and link tables behind the entry
     # gates, and a change of metal only cannot resize those paths, so they keep 0.5 ns too.
     set loop_registers [get_cells -regexp {u_(intake\.stall|outline_store\..*(stall|clip_hold)|clipper\.stall|issue_[ab]\.(stall|fresh|free|queue_|block_needed|mask|pick|g_link|g_queue)|merger_[ab]\.(stall|read_queue|committed|strobe|sealed)).*}]
-    set_clock_uncertainty -setup 0.7 [get_pins -of_objects $loop_registers -filter "name == CLK"]
+    # The routed loop slack has come out 0.07 to 0.16 ns below the global route's (plans B and C, run 13), so the
+    # flow keeps 0.1 ns more than the 0.5 ns that the loop must hold.
+    set_clock_uncertainty -setup 0.8 [get_pins -of_objects $loop_registers -filter "name == CLK"]
+
+    # A change of metal only cannot speed up the base's paths behind the entry gates, where the ECO's wait enters
+    # about 1.25 ns after the register that each gate reads (run 15's trial of the compact compare), against the
+    # 0.5 ns above. So every path through an entry gate to a register or a clock gate keeps 1 ns more for the wait,
+    # 0.25 ns of that for the routed wires. The gates exist from the spare stage on (flow/spares.tcl), so the stages
+    # before it read no such path. The ECO stage sets entry_margin to 0, since it times the wait itself.
+    if {![info exists entry_margin]} {
+        set entry_margin 1.0
+    }
+    set entry_pins [get_pins -quiet {entry_*/X entry_*/Y}]
+    if {[llength $entry_pins] && $entry_margin > 0} {
+        set clock_gate_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1"] \
+            -filter "name == GATE"]
+        set_max_delay [expr {$clk_period - $entry_margin}] -through $entry_pins \
+            -to [concat [all_registers -data_pins] $clock_gate_pins]
+    }
 }
 
 # on-chip variation

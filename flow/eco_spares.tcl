@@ -8,6 +8,8 @@ read_db $::env(ECO_BASE_ODB)
 source $::env(ECO_CONES)
 source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
+# The flow's margin behind the entry gates is the room that this stage's wait takes, so it is not read here.
+set entry_margin 0
 read_sdc $::env(PROJECT_SDC)
 
 # The flow's constraints keep 0.5 ns of the loop for the counter and compare, which the ECO spends, so its paths

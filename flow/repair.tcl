@@ -116,9 +116,131 @@ foreach inst [$block getInsts] {
     replace_cell [$inst getName] sg13g2_buf_4
 }
 
+# A buf_1 that an earlier repair left on a long net can break its capacitance limit of 300 fF once the net is routed
+# again (in plan D's bases a buf_1 drove loads 404 and 604 um away at 306 and 302 fF), where repair_design could not
+# buffer the net. A buf_1 whose load lies over 320 um away becomes a buf_2, whose limit is 600 fF.
+set far_limit [ord::microns_to_dbu 320]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_1" || [$inst isDoNotTouch]} continue
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    lassign [$output getAvgXY] found x y
+    set far 0
+    foreach load [$net getITerms] {
+        if {$load eq $output} continue
+        lassign [$load getAvgXY] found load_x load_y
+        set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    if {$far <= $far_limit} continue
+    utl::info FLW 968 "[$inst getName], a buf_1 with a load [format %.0f [ord::dbu_to_microns $far]] um away, becomes a\
+        sg13g2_buf_2"
+    replace_cell [$inst getName] sg13g2_buf_2
+}
+
 # repair
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -max_passes 10
+
+# The flow's margins are targets, and the repair above can end on paths that only they make fail, leaving a path
+# that sign-off itself times short (plan D with the entry margin kept an input to a clock gate at -0.047 ns). So
+# the margins go, the constraints stand at sign-off's uncertainty, and whatever still misses is repaired again.
+set_clock_uncertainty -setup 0.2 [all_registers -clock_pins]
+set entry_pins [get_pins -quiet {entry_*/X entry_*/Y}]
+if {[llength $entry_pins]} {
+    set clock_gate_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1"] \
+        -filter "name == GATE"]
+    set_max_delay [get_property [get_clocks clk] period] -through $entry_pins \
+        -to [concat [all_registers -data_pins] $clock_gate_pins]
+}
+report_worst_slack -max -digits 3
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -max_passes 10
+report_worst_slack -max -digits 3
+
+# On a path still short, a buffer whose only load is the next buffer of the path is pure delay: the repairs at global
+# route had put two in series in front of that clock gate (0.25 ns). The first of such a pair goes, and the net that
+# remains is routed again below.
+set merged_nets {}
+foreach path [find_timing_paths -path_delay max -group_path_count 20 -slack_max 0.02] {
+    set cells {}
+    foreach point [get_property $path points] {
+        set pin_name [get_full_name [get_property $point pin]]
+        if {[get_property [get_property $point pin] direction] eq "output" && [string first / $pin_name] >= 0} {
+            lappend cells [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+        }
+    }
+    foreach first [lrange $cells 0 end-1] second [lrange $cells 1 end] {
+        set inst [$block findInst $first]
+        set next [$block findInst $second]
+        if {$inst eq "NULL" || $next eq "NULL" || [$inst isDoNotTouch]} continue
+        if {![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]
+            || ![regexp {^sg13g2_buf_\d+$} [[$next getMaster] getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        if {[llength [$output getITerms]] != 2} continue
+        set input [[$inst findITerm A] getNet]
+        if {[$output getSigType] eq "CLOCK" || [$input getSigType] eq "CLOCK"} continue
+        lappend merged_nets [$input getName] [$output getName]
+        utl::info FLW 965 "$first, a buffer whose only load is the buffer $second, is removed"
+        remove_buffers $first
+    }
+}
+
+# Endpoints that are still short then get the cells of their worst path sized up one at a time, each size kept only
+# if the endpoint gains and the worst slack does not fall: repair_timing made no move on a clock gate's enable from
+# an input port (pass_a_ready to u_merger_a.u_out_gate, -0.029 ns, plan D with the entry margin).
+proc larger_master {master} {
+    if {![regexp {^(sg13g2_\w+?)_(\d+)$} [$master getName] -> stem size]} {
+        return ""
+    }
+    set best ""
+    set best_size 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            if {[regexp "^${stem}_(\\d+)\$" [$candidate getName] -> other] && $other > $size
+                && ($best eq "" || $other < $best_size)} {
+                set best [$candidate getName]
+                set best_size $other
+            }
+        }
+    }
+    return $best
+}
+proc endpoint_slack {pin} {
+    return [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+}
+set sized 0
+for {set round 0} {$round < 5} {incr round} {
+    set gained 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 20 -slack_max 0.02] {
+        set endpoint [get_property $path endpoint]
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set pin_name [get_full_name $pin]
+            if {[get_property $pin direction] ne "output" || [string first / $pin_name] < 0} continue
+            set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+            if {$inst eq "NULL" || [$inst isDoNotTouch]
+                || [regexp {^(clkbuf|delaybuf|clk_|clock_|spare_|entry_|hold)} [$inst getName]]} continue
+            set original [[$inst getMaster] getName]
+            set larger [larger_master [$inst getMaster]]
+            if {$larger eq ""} continue
+            set before [endpoint_slack $endpoint]
+            set worst_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+            replace_cell [$inst getName] $larger
+            set after [endpoint_slack $endpoint]
+            if {$after > $before + 0.002 && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $worst_before - 0.0005} {
+                utl::info FLW 967 "[$inst getName] $original becomes $larger: [format %.3f $before] to\
+                    [format %.3f $after] ns at [get_full_name $endpoint]"
+                incr sized
+                set gained 1
+            } else {
+                replace_cell [$inst getName] $original
+            }
+        }
+    }
+    if {!$gained} break
+}
+utl::info FLW 966 "$sized cells sized up on the paths still short"
+report_worst_slack -max -digits 3
 # Rerouting the touched nets has cost a repaired hold path 50 ps against sign-off's extraction, hence the margin.
 unset_dont_use [get_lib_cells */sg13g2_dlygate*]
 repair_timing -hold -hold_margin 0.08 -skip_buffer_removal
@@ -152,6 +274,12 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         dict set touched [$net getName] $net
+    }
+}
+foreach name $merged_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set touched $name $net
     }
 }
 set unwired 0
