@@ -159,8 +159,9 @@ report_worst_slack -max -digits 3
 
 # On a path still short, a buffer whose only load is the next buffer of the path is pure delay: the repairs at global
 # route had put two in series in front of that clock gate (0.25 ns). The first of such a pair goes, and the net that
-# remains is routed again below.
+# now reaches the second is routed again below.
 set merged_nets {}
+set short_paths {}
 foreach path [find_timing_paths -path_delay max -group_path_count 20 -slack_max 0.02] {
     set cells {}
     foreach point [get_property $path points] {
@@ -169,6 +170,9 @@ foreach path [find_timing_paths -path_delay max -group_path_count 20 -slack_max 
             lappend cells [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
         }
     }
+    lappend short_paths $cells
+}
+foreach cells $short_paths {
     foreach first [lrange $cells 0 end-1] second [lrange $cells 1 end] {
         set inst [$block findInst $first]
         set next [$block findInst $second]
@@ -179,9 +183,17 @@ foreach path [find_timing_paths -path_delay max -group_path_count 20 -slack_max 
         if {[llength [$output getITerms]] != 2} continue
         set input [[$inst findITerm A] getNet]
         if {[$output getSigType] eq "CLOCK" || [$input getSigType] eq "CLOCK"} continue
-        lappend merged_nets [$input getName] [$output getName]
+        # remove_buffers stops the incremental global route here (GRT-0703), so the pair is joined by hand
+        lappend merged_nets [$input getName]
         utl::info FLW 965 "$first, a buffer whose only load is the buffer $second, is removed"
-        remove_buffers $first
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
     }
 }
 
