@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the
 plan alone. A second review of the plan followed, and row S5 came from a run of the ECO revision's testbench. Rows T1
 to T4 come from the plan of release 1.1, spare cells in the base and the ECO as a change of metal only, which was read
-for faults before it was filed. Each row
+for faults before it was filed, and row T5 from the runs of that plan (run records 14 and 15). Each row
 gives the failing case, its severity, the fix now in the specification and the bench run or flow run that covers it.
 Bench runs are named by their plusargs.
 
@@ -133,10 +133,11 @@ Bench runs are named by their plusargs.
        buffers where they were needed. With spares of fixed size and place, the wait's 1.4 mm path to the intake and
        its compare could miss the budget.
      - high
-     - Strong gates for the wait in a compare cluster, buffers every 250 um on the way to each far entry point, the
+     - Strong gates for the wait in a compare cluster, laid with the counters in one fixed block so that its gates
+       stand microns apart, buffers every 250 um on the way to each far entry point (``buf_16`` for the trunk), the
        wait's buffer tree laid farthest first, and a trial of the ECO on the globally routed base before the plan was
        settled.
-     - ECO trials at global route (run record 13), ``shot_ready`` and setup slack in the ECO sign-off
+     - ECO trials (run records 13 and 15), ``shot_ready`` and setup slack in the ECO sign-off
    * - T2
      - A spare flop on a gated clock, or with its reset tied, could never hold the issue units' counters, which run on
        the ungated clock with the main reset.
@@ -156,6 +157,15 @@ Bench runs are named by their plusargs.
      - Spare clusters inside the loop's logic would lengthen its wires and eat the 0.5 ns that the base keeps for the
        ECO.
      - medium
-     - The clusters stand beside the registers where the wait enters, and the loop slack is checked at global route as
-       well as routed.
+     - The clusters stand beside the registers where the wait enters; the counters and compare in one fixed block in
+       the least filled window near them (run record 15). The flow keeps 0.6 ns on the loop, 0.1 ns over R10 for
+       what routing takes, and the loop slack is checked at global route as well as routed.
      - own checks ``loop_slack_route_base`` and ``loop_slack_base``
+   * - T5
+     - Found by run 14 and plan D (run record 15), after the plan was filed: behind each entry gate the wait arrives
+       1.5 to 2 ns after the register that the gate reads, and a change of metal only cannot speed up the 5 ns of
+       merger logic behind it, which the base had repaired against 0.5 ns of margin alone.
+     - high
+     - The flow repairs every path through an entry gate against a period 1 ns shorter (mode flow only), and the ECO
+       stage times the wait without that margin.
+     - setup slack of the ECO sign-off; plan E's trial in run record 15

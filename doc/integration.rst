@@ -182,11 +182,13 @@ from the counters beside the issue units to the stall copies, to the mergers and
      - Place
      - Cells
    * - compare
-     - at the mean of the issue units' stall copies and ``fresh`` registers, where the wait enters the loop
+     - the first rows of one fixed block of 21 rows, 60 um wide, with its lower left corner at (1460.2, 830.8) um:
+       the window within 120 um of the issue units' stall copies and ``fresh`` registers, where the wait enters the
+       loop, that the global placement had filled least
      - 42 strong gates for the wait: ``nor3_2``, ``nor2_2``, ``nand2_2``, ``nor2b_2``, ``a21oi_2``, ``inv_4``,
        ``or2_2``, ``nand3_1``, ``o21ai_1`` and buffers
    * - counters
-     - around the compare cluster
+     - the same block's next rows, its flops beside the compare
      - 163 cells: 22 scan flops (6 of them ``sdfrbpq_2``), the counters' adder and compare types about twice over,
        buffers, delay cells and diodes
    * - entry (9)
@@ -200,7 +202,7 @@ from the counters beside the issue units to the stall copies, to the mergers and
      - a 10 by 6 grid over the core, off the SRAMs, for fixes not yet known
      - 12 cells each: a scan flop, the common gates, a ``mux2_1``, ``buf_4``, ``buf_8``, a delay cell and a diode
 
-The plan holds 888 spare cells, 2.3% of the base's 38,057 logic cells, with 265 tie cells for their inputs, and 19
+The plan holds 888 spare cells, 2.3% of the base's 38,057 logic cells, with 284 tie cells for their inputs, and 19
 entry gates with a tie cell each. The figure follows from the 1.0 ECO's 175 cells: the clusters near the loop hold each
 of its types about twice over, so that a second fix of the same kind still finds cells there, and the grid adds one of
 each common type about every 240 um for fixes not yet known. The types and counts:
@@ -237,8 +239,11 @@ each common type about every 240 um for fixes not yet known. The types and count
      - ``mux2_1``
      - 42
 
-The clusters stand beside the loop's logic, at the registers where the wait enters, rather than among the issue units'
-allocation logic, and the detailed placement spreads each cluster over about 100 um among the logic around it. Every
+The counters and the compare stand in one block beside the loop's logic, 75 um from the registers where the wait
+enters, rather than among the issue units' allocation logic. Its cells sit side by side on legal sites and are fixed
+before the detailed placement, which moves the logic around the block (2.2 um on average, 45 um at most), so that the
+compare's gates stand a few microns apart. Spread among the logic, as in run 14, they had stood up to 100 um apart and
+the compare took 3.3 ns. The other clusters are laid in rows of about 40 um and legalised among the logic. Every
 spare gate has its inputs tied low, through tie cells of at most six loads each, and its output open; diodes have their
 pin open. The gates and ties are ``dont_touch``, so no repair sizes, moves or removes them.
 
@@ -283,21 +288,22 @@ Each tie cell carries the name of its wait as the property ``entry_control``.
      - nothing is filed while the pass waits
 
 The base also carries the sizes that the release 1.0 ECO's repair gave seven base cells on the wait's paths
-(``_40855_``, ``_40955_``, ``_41650_``, ``_43312_``, ``_43424_``, ``_66419_`` and ``_66449_``). The flow repairs the
-issue units' link tables and the mergers' read queues and commits against the loop's 0.5 ns margin, and the mergers'
-strobes and seals and the issue units' queue tables, behind 5 ns of logic after the entry gates, against 1.0 ns, since
-the wait reaches them behind the entry gates and a change of metal cannot resize their paths.
+(``_40855_``, ``_40955_``, ``_41650_``, ``_43312_``, ``_43424_``, ``_66419_`` and ``_66449_``). A change of metal
+cannot resize the base's paths behind the entry gates, where the wait arrives 1.5 to 2 ns after the register that each
+gate reads, so the flow repairs every path through an entry gate against a period 1 ns shorter, and the loop's
+registers, the mergers' strobes, seals, read queues and commits and the issue units' queue and link tables against
+0.6 ns of margin (``constraints/cps_splitter.sdc``, mode flow). Sign-off times the base at its own uncertainty.
 
 Spares used by the ECO
 ~~~~~~~~~~~~~~~~~~~~~~
 
-In run 14 the ECO revision uses 124 of the 888 spares and leaves 764 free (``scripts/spare_report.tcl`` on the ECO's
-database). The 14 counter bits take the six ``sdfrbpq_2`` and eight ``sdfrbpq_1`` of the counters cluster. The 85
-gates of the counters and the compare stay in the counters and compare clusters, the gates nearest the wait on the
-cluster's stronger spares (three ``inv_4``, two ``nor2_2``, two ``nor3_2``, an ``a21oi_2`` and a ``nand2_2``). Twenty
-four ``buf_8`` carry the wait and the far base signals: ten in the entry clusters, six in the way clusters, seven in the
-grid and one in the compare cluster. One grid delay cell mends hold in front of ``u_merger_b.strobe_in_slot[1]``, and no
-diode was needed.
+In run 16 the ECO revision uses 126 of the 888 spares and leaves 762 free (``scripts/spare_report.tcl`` on the ECO's
+database). The 14 counter bits take the six ``sdfrbpq_2`` and eight ``sdfrbpq_1`` of the counters in the fixed block.
+The 85 gates of the counters and the compare stay in the block, the gates nearest the wait on the compare's stronger
+spares (three ``inv_4``, two ``nor2_2``, two ``nor3_2``, an ``a21oi_2`` and a ``nand2_2``). Seven ``buf_16`` carry the
+wait's trunks (two in the compare cluster, four in the way clusters, one in an entry cluster) and seventeen ``buf_8``
+its branches and the far base signals (eight in the entry clusters, seven in the grid, two in the way clusters).
+Three spare diodes mend antennas, two in entry clusters and one in the grid, and no delay cell was needed for hold.
 
 .. list-table::
    :header-rows: 1
@@ -307,17 +313,17 @@ diode was needed.
      - Free
      - Free flops, gates, buffers, delay cells, diodes
    * - compare
-     - 15
-     - 27
-     - 0, 20, 7, 0, 0
+     - 16
+     - 26
+     - 0, 20, 6, 0, 0
    * - counters
      - 85
      - 78
      - 8, 50, 8, 6, 6
    * - entry (9)
-     - 10
-     - 89
-     - 0, 36, 17, 18, 18
+     - 11
+     - 88
+     - 0, 36, 18, 18, 16
    * - way (16)
      - 6
      - 74
@@ -325,10 +331,10 @@ diode was needed.
    * - grid (42)
      - 8
      - 496
-     - 42, 294, 77, 41, 42
+     - 42, 294, 77, 42, 41
 
 The picture marks the spares that the ECO uses in red, the free spares in blue and the entry gates in green, with the
-SRAMs and the outline in grey (``scripts/spare_picture.py`` on run 14's ECO database, with the usage given in its first
+SRAMs and the outline in grey (``scripts/spare_picture.py`` on run 16's ECO database, with the usage given in its first
 line):
 
 .. image:: images/spares.png
@@ -346,8 +352,8 @@ shares every base layer with the base and differs only in metal. The chip takes 
   ``u_issue_b.used_blocks``. These 14 registers are spare scan flops of the base, which keep their spare names in the
   layout. Equivalence matches them to the RTL's registers by function.
 * Scan: the spare flops are in the base's chains already, so both revisions have the same nine chains: 758, 751, 756,
-  755, 751, 769, 749 and 751 flops on ``clk``, and 60 on ``clk_ring``.
+  753, 770, 752, 749 and 751 flops on ``clk``, and 60 on ``clk_ring`` (run 16).
 * Timing: each revision has its own views in ``build/views/base`` and ``build/views/eco``. Release 1.1's base views
-  replace release 1.0's, since the spares, the entry gates and the new repair change the base's timing and clock
-  arrivals.
+  replace release 1.0's, since the spares, the entry gates, the flow's margins for the wait and the new repair change
+  the base's timing and clock arrivals (mean register arrival 2.70 ns at the slow corner in run 16).
 

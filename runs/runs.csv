@@ -29,3 +29,12 @@ T-B8,6c4f870 (plan B; build/flow_b),ECO trial at global route on the spare base 
 14,09428e8 (clean clone),make signoff: base SIGNOFF PASS; own checks pass but routed loop slack,0.027,0,0.008,0,0,902245,0.477 (routed); 0.637 (global route),14_release.rst
 14-eco,09428e8 (clean clone),make signoff: ECO as a change of metal only; SIGNOFF OPEN (setup and shot_ready pending); loop slack own check fails,-0.613,-97.38,0.017,0,0,902245,-0.474,14_release.rst
 R14,09428e8 (run 14's databases),signoff run --release on both: base SIGNOFF PASS; ECO refused for its open items,,,,,,,,14_release.rst
+T-D,21ed83c (plan D; build/flow_d),ECO trial on the tree-stage database (flow estimate); setup fails,-0.745,-72.66,,,,,,15_compact_block.rst
+15-D,21ed83c (plan D; build/flow_d),post-route repair; sign-off timing and electrical; capacitance and port skew fail; loop slack under R10,0.088,,0.028,,,,0.439 (routed); 0.534 (global route),15_compact_block.rst
+15-D-eco,21ed83c (plan D; build/flow_d),ECO as a change of metal only; sign-off timing frozen equiv; setup fails (44 endpoints),-0.321,-3.273,0.027,,,,,15_compact_block.rst
+15-E,21ed83c + entry margin (plan E; /work/e1),post-route repair; sign-off timing; one setup endpoint and capacitance fail,-0.047,-0.047,0.028,,,,0.607 (routed); 0.756 (global route),15_compact_block.rst
+15-E-eco,21ed83c + entry margin (plan E; /work/e1),ECO; sign-off timing frozen equiv; frozen and equiv pass; only the base's own path and capacitance fail,-0.048,-0.048,0.028,,,,,15_compact_block.rst
+15-E3,dec1edc repair on plan E's routed base (build/flow_e3),post-route repair; sign-off timing passes,0.062,0,0.026,,,,0.612 (routed),15_compact_block.rst
+15-E3-eco,dec1edc (build/flow_e3),ECO on that base; sign-off timing frozen equiv pass,0.062,0,0.026,,,,,15_compact_block.rst
+16,dec1edc (clean clone),make signoff: base SIGNOFF PASS; every own check passes,0.062,0,0.026,0,0,900764,0.612 (routed); 0.756 (global route),16_release.rst
+16-eco,dec1edc (clean clone),make signoff: ECO as a change of metal only; SIGNOFF PASS; every own check passes,0.062,0,0.026,0,0,900764,0.151,16_release.rst

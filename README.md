@@ -6,19 +6,18 @@ sequencer, on grids staggered by half a subfield. Characters that cross a subfie
 home subfield, and their VSB fill shots wait in boundary queues until the sequencer reaches the neighbouring subfield.
 The block is one flat level, `cps_splitter`, on IHP SG13G2 at 133 MHz, with eight kit SRAMs.
 
-![layout of run 10: four SRAM rows, two logic bands and the hub](doc/images/layout.png)
+![the base of run 16: four SRAM rows, two logic bands and the hub](doc/images/layout.png)
 
-**Release 1.1 is not declared.** It puts spare cells and the ECO's entry gates into the base and makes the ECO
+**Release 1.1 is commit dec1edc.** It puts spare cells and the ECO's entry gates into the base and makes the ECO
 revision a change of metal only on them, so that both revisions share every base layer (`flow/spares.tcl`,
-`flow/eco_spares.tcl`, `flow/eco_hold.tcl`). Run 14, one clean `make signoff SIGNOFF_FLAGS=--record` of commit
-09428e8 beside the locked limits (record `runs/14_release.rst`), gives the base `SIGNOFF PASS`, but the base's routed
-loop slack is 0.477 ns against the 0.5 ns that design review row R10 keeps for the ECO. The ECO revision gives
-`SIGNOFF OPEN`: its `[frozen]` table holds placement and base layers and passes, and setup at the slow corner and
-`shot_ready`'s output budget miss, as `signoff/pending` lists. Three spare plans were tried for it
-(`runs/13_spares.rst`). The release bars (`signoff run --release`, as `make release` runs them) give the base
-`SIGNOFF PASS` and refuse the ECO revision for its open items. Later commits change what `make signoff` reads only in
-the recorded figures (`runs/signoff.csv`, written by run 14) and the wording of the pending rows. The tables below give
-what is closed and open for each revision.
+`flow/eco_spares.tcl`, `flow/eco_hold.tcl`). Run 16, one clean `make signoff SIGNOFF_FLAGS=--record` of commit dec1edc
+beside the locked limits (record `runs/16_release.rst`), gives `SIGNOFF PASS` on the base and on the ECO revision, with
+every own check of both passing, the routed loop slack of the base 0.612 ns against R10's 0.5 ns. The ECO revision's
+`[frozen]` table holds placement and base layers, with no cell added, moved, resized or removed. `make release` then
+gave `SIGNOFF PASS` with the release bars on both (run R16). Of the files that `make signoff` reads, later commits
+change only the recorded figures (`runs/signoff.csv`, written by run 16). Release 1.1 is rebuilt from its commit; the
+SHA-256 of both revisions' databases and GDS are in its record. Run 14, the first release run of 1.1 (commit
+09428e8), missed R10 and left the ECO open; runs 13 and 15 give the five spare plans that led here.
 
 **Release 1.0** is commit d102fa6, whose files that `make signoff` reads are those of commit f08a86f. Run 12 built both
 revisions from a clean clone of f08a86f with an empty build folder, by one `make signoff SIGNOFF_FLAGS=--record`, and
@@ -28,47 +27,47 @@ its commit.
 
 ## Targets and results
 
-The base's figures are from run 14, the clean `make signoff` of release 1.1 (record `runs/14_release.rst`), and the
+The base's figures are from run 16, the clean `make signoff` of release 1.1 (record `runs/16_release.rst`), and the
 last column gives release 1.0's from run 12 for comparison. WNS and TNS are per mode at each corner; the fast corner's
 setup and the slow corner's hold have more slack than shown here. The ECO revision's own table follows.
 
-| target | limit | result, run 14 | run 12 |
+| target | limit | result, run 16 | run 12 |
 |---|---|---|---|
-| setup, func, slow corner | slack >= 0 at 7.52 ns | WNS +0.027 ns, TNS 0 | +0.054 ns |
-| setup, shift, slow corner | slack >= 0 at 40 ns | WNS +15.47 ns, TNS 0 | +15.30 ns |
-| hold, func and shift, fast corner | slack >= 0 | WNS +0.008 ns, TNS 0 | +0.010 ns |
-| setup and hold, typical corner | slack >= 0 | +0.946 ns and +0.084 ns | +1.067 ns and +0.106 ns |
-| placed slow-corner WNS (flow estimate, with the loop margins) | >= -0.38 ns | +0.15 ns | +0.16 ns |
-| fill-shot loop slack, slow corner, routed | >= 0.5 ns | **+0.477 ns, missed** | +0.547 ns |
-| fill-shot loop slack, slow corner, global route | >= 0.5 ns | +0.637 ns | +0.760 ns |
+| setup, func, slow corner | slack >= 0 at 7.52 ns | WNS +0.062 ns, TNS 0 | +0.054 ns |
+| setup, shift, slow corner | slack >= 0 at 40 ns | WNS +15.33 ns, TNS 0 | +15.30 ns |
+| hold, func and shift, fast corner | slack >= 0 | WNS +0.026 ns, TNS 0 | +0.010 ns |
+| setup and hold, typical corner | slack >= 0 | +0.964 ns and +0.101 ns | +1.067 ns and +0.106 ns |
+| placed slow-corner WNS (flow estimate, with the loop and entry margins) | >= -0.38 ns | +0.29 ns | +0.16 ns |
+| fill-shot loop slack, slow corner, routed | >= 0.5 ns | +0.612 ns | +0.547 ns |
+| fill-shot loop slack, slow corner, global route | >= 0.5 ns | +0.756 ns | +0.760 ns |
 | peak rate | >= 1000 per mille | 1000 | 1000 |
 | non-crossing latency | <= 8 cycles | 6 | 6 |
-| static IR drop, fed at 264 points | <= 3% | 0.181% | 0.113% |
+| static IR drop, fed at 264 points | <= 3% | 0.130% | 0.113% |
 | starting utilization | 53% | 52.9% at the floorplan, 59.7% routed | 52.9%, 59.0% |
 | core | derived at 53% | 2356.80 by 1179.36 um | same |
 | global-route overflow | 0 | 0 | 0 |
 | router violations, DRC markers | 0 | 0, 0 | 0, 0 |
 | LVS, antenna, equivalence, gate-level simulation | clean | clean | clean |
-| clock slew at the register pins, typical | <= 150 ps | 117.2 ps | 99.6 ps |
-| clock skew at the registers, slow | | 0.736 ns | 0.598 ns |
+| clock slew at the register pins, typical | <= 150 ps | 109.0 ps | 99.6 ps |
+| clock skew at the registers, slow | | 0.655 ns | 0.598 ns |
 | line and branch coverage | >= 90% | 100%, 98.3% | 100%, 98.3% |
 | mutants caught | >= 85%, >= 70% | 30 of 30, 20 of 20 | same |
-| scan shift, nine chains | every chain | pass (chains of 758, 751, 756, 755, 751, 769, 749 and 751 flops, and 60) | pass |
+| scan shift, nine chains | every chain | pass (chains of 758, 751, 756, 753, 770, 752, 749 and 751 flops, and 60) | pass |
 | workload trace, RTL and routed netlist | cycle for cycle | 3704 lines reproduced | 3704 lines |
 | TopMetal2 | nothing drawn, TM2.bR | 0 shapes | 0 shapes |
-| cells | about 30,000 planned; corrected to the measured 38,057 at `CLIP_LANES` = 7 | 38,057 logic cells and 6,036 registers (sign-off's count), 56,846 placed | 38,057; 55,556 placed |
-| spare cells | about 2 to 3% of the cell count | 888 (2.3% of the logic cells), 64 of them flops, with 265 tie cells and 19 entry gates | none |
-| cell area | | 902,245 um2 | 881,241 um2 |
-| power on the workload | | 62.5 mW at the typical corner | 61.1 mW |
-| hold buffers | | 1,269 | 1,281 |
+| cells | about 30,000 planned; corrected to the measured 38,057 at `CLIP_LANES` = 7 | 38,057 logic cells and 6,036 registers (sign-off's count), 56,751 placed | 38,057; 55,556 placed |
+| spare cells | about 2 to 3% of the cell count | 888 (2.3% of the logic cells), 64 of them flops, with 284 tie cells and 19 entry gates | none |
+| cell area | | 900,764 um2 | 881,241 um2 |
+| power on the workload | | 62.3 mW at the typical corner | 61.1 mW |
+| hold buffers | | 1,168 | 1,281 |
 | `CLIP_LANES` | 4 to 7, 7 planned | 7, because below 7 lanes three large outlines ahead of a shot put it 9 cycles after acceptance, against the limit of 8 (`runs/01_first_synthesis.rst`) | 7 |
 | die area | at most 2,920,000 um2 | 2,911,836 um2 | same |
 
-The spares cost the base 27 ps of setup, 2 ps of hold, 0.14 ns more register skew, 70 ps of the routed loop slack,
-2.4% of cell area and 2.2% of power. The loop path that misses R10 runs from the outline store's capture registers
-through the stall term into `u_outline_store.first_bank_stall`, whose clock arrives 0.36 ns before the launching one.
-Plan B's base, which repaired the mergers' strobes and seals against 0.5 ns of margin rather than 1.0 ns, kept 0.565 ns
-(`runs/13_spares.rst`).
+Against run 12, the spares and the margins that the metal-only ECO needs cost the base 2.2% of cell area (19,523
+um2), 2.0% of power, 57 ps more register skew and 1,195 more placed cells; setup (+8 ps), hold (+16 ps), the routed
+loop slack (+65 ps) and the hold buffers (113 fewer) came out better, and the loop slack at global route 4 ps lower.
+The base keeps 0.6 ns on the loop and 1 ns more on every path through an entry gate in the flow's own constraints
+(mode flow), so those figures are the price of the ECO's room, not of the spare cells alone.
 
 The design has one level, so flat timing across a hierarchy does not apply.
 
@@ -87,11 +86,11 @@ flow needs a reason from a report, a review or a failing test, and reruns the wh
 
 Release 1.1 changes the base's flow and constraints after the freeze, for one review finding: as built in release
 1.0 the two revisions share no mask, since the ECO added, moved and resized cells, and the block had no spare cells,
-so a fix found after the base masks are cut would need a new full mask set (design review rows T1 to T4). The base
+so a fix found after the base masks are cut would need a new full mask set (design review rows T1 to T5). The base
 now carries spare cells and the ECO's entry gates (`flow/spares.tcl`), the sizes that the 1.0 ECO gave seven base cells
-on the wait's paths, and the loop's flow margin on the registers that the wait reaches behind the entry gates
-(`constraints/cps_splitter.sdc`, mode flow only). The post-route repair also turns delay cells that earlier repairs used
-as buffers into buffers (`flow/repair.tcl`). The RTL is unchanged. The ECO revision changes none of the base's files:
+on the wait's paths, and flow margins for the wait: 0.6 ns on the loop and the registers that the wait reaches, and
+1 ns more on every path through an entry gate (`constraints/cps_splitter.sdc`, mode flow only; design review row T5).
+The post-route repair also mends what sign-off would still miss after those margins (`flow/repair.tcl`). The RTL is unchanged. The ECO revision changes none of the base's files:
 its RTL and bench are the patches in `eco/`, and its layout is `flow/eco_spares.tcl` and `flow/eco_hold.tcl` on the
 base's database.
 
@@ -113,31 +112,31 @@ routed again. Sign-off then extracts the result, and spare delay cells mend hold
 `signoff/cps_splitter_eco.toml`: the same locked limits, and a `[frozen]` table that keeps the base's placement and
 base layers, so that sign-off itself shows a change of metal only.
 
-The ECO revision's figures come from run 14, the whole `signoff run --record` of `signoff/cps_splitter_eco.toml` and
-the own checks inside the clean `make signoff` of commit 09428e8 (record `runs/14_release.rst`). Release 1.0's ECO,
+The ECO revision's figures come from run 16, the whole `signoff run --record` of `signoff/cps_splitter_eco.toml` and
+the own checks inside the clean `make signoff` of commit dec1edc (record `runs/16_release.rst`). Release 1.0's ECO,
 which added, moved and resized cells, is in `runs/12_release.rst`.
 
 | target | limit | result | run |
 |---|---|---|---|
-| setup, func, slow corner | slack >= 0 | **WNS -0.613 ns, 454 endpoints, open** | 14 |
-| `shot_ready` output budget, func, slow corner | slack >= 0 | **-0.493 ns, open** | 14 |
-| hold, fast corner | slack >= 0 | +0.017 ns | 14 |
-| fill-shot loop slack, slow corner, routed, with the counter and compare | >= 0 | **-0.474 ns, missed** | 14 |
-| cells added, moved, resized, removed | 0 (a change of metal only); added or moved <= 300 | 0, 0, 0, 0 | 14 |
-| placement, base layers, pins, outline, clock tree | frozen | unchanged (`[frozen]`) | 14 |
-| spares used | | 124 of 888 (14 flops, 85 cone gates, 24 `buf_8`, one delay cell) | 14 |
-| equivalence with the resynthesized ECO RTL | proved | pass | 14 |
-| DRC markers, router violations, LVS, antenna | 0, 0, clean, clean | 0, 0, clean, clean | 14 |
-| bench on the ECO copy, coverage, mutants | pass, >= 90%, >= 85% and 70% | 16 of 16; 100% and 98.35%; 29 of 30 and 17 of 20 | 14 |
-| scan shift, nine chains with the used spare flops | every chain | pass (the same nine chains as the base) | 14 |
-| four-state reset, clock tree, TopMetal2, utilization, views | pass | pass; views written | 14 |
-| workload trace on the routed ECO netlist | the frozen trace, cycle for cycle | 3704 lines reproduced (the workload never leaves fewer than 40 blocks free) | 14 |
+| setup, func, slow corner | slack >= 0 | WNS +0.062 ns, TNS 0 | 16 |
+| `shot_ready` output budget, func, slow corner | slack >= 0 | +0.668 ns | 16 |
+| hold, fast corner | slack >= 0 | +0.026 ns | 16 |
+| fill-shot loop slack, slow corner, routed, with the counter and compare | >= 0 | +0.151 ns | 16 |
+| cells added, moved, resized, removed | 0 (a change of metal only); added or moved <= 300 | 0, 0, 0, 0; 347 nets routed again | 16 |
+| placement, base layers, pins, outline, clock tree | frozen | unchanged (`[frozen]`) | 16 |
+| spares used | | 126 of 888 (14 flops, 85 cone gates, 7 `buf_16` and 17 `buf_8`, 3 diodes) | 16 |
+| equivalence with the resynthesized ECO RTL | proved | pass | 16 |
+| DRC markers, router violations, LVS, antenna | 0, 0, clean, clean | 0, 0, clean, clean | 16 |
+| bench on the ECO copy, coverage, mutants | pass, >= 90%, >= 85% and 70% | 12 runs pass; 100% and 98.35%; 29 of 30 and 17 of 20 | 16 |
+| scan shift, nine chains with the used spare flops | every chain | pass (the same nine chains as the base) | 16 |
+| four-state reset, clock tree, TopMetal2, utilization, views | pass | pass; views written | 16 |
+| workload trace on the routed ECO netlist | the frozen trace, cycle for cycle | 3704 lines reproduced (the workload never leaves fewer than 40 blocks free) | 16 |
 
-Both misses have one cause. The wait's compare runs on fixed-size spares that the detailed placement spread over about
-100 um of the counters and compare clusters, so each of its gates drives 50 to 75 fF of wire, and the wait reaches the
-entry gates about 3.3 ns after the counters' clock, against 1.45 ns in release 1.0, whose repair placed and sized those
-gates freely. The next attempt is a better-placed spare plan, a compact compare cluster fixed on legal sites beside
-the counters before the detailed placement, not an edit of the base layers (`runs/13_spares.rst`).
+Two changes closed what run 14 had left open (`runs/15_compact_block.rst`). The counters and the compare stand in one
+block of spares fixed on legal sites before the detailed placement, so that the wait reaches the entry gates about
+2 ns after the counters' clock instead of 3.3 ns. And the base keeps room behind the entry gates: the flow repairs
+every path through them against a period 1 ns shorter, since the wait arrives there 1.5 to 2 ns after the register
+that each gate reads and a change of metal cannot speed up the logic behind it.
 
 ## How it was closed
 
@@ -148,10 +147,13 @@ slow edge, and routes again only the nets that it touched. The flow repairs the 
 0.5 ns more uncertainty, so that the loop keeps the margin that the ECO's counter and compare need. Runs 07 to 10 in
 `runs/` give the steps and their figures.
 
-For release 1.1 the flow also adds the spare cells and entry gates after the global placement, repairs the registers
-that the ECO's wait reaches behind the entry gates against the same margin (the mergers' strobes and seals and the
-issue units' queue tables against 1.0 ns), keeps delay cells out of the post-route repair's buffering and repairs hold
-there against 0.08 ns. `runs/13_spares.rst` gives the trials of the spare plan and the misses that led to each change.
+For release 1.1 the flow also adds the spare cells and entry gates after the global placement, the counters and
+compare as one fixed block, and repairs the loop's registers and the registers that the wait reaches against 0.6 ns of
+margin and every path through an entry gate against 1 ns more (`constraints/cps_splitter.sdc`, mode flow). The
+post-route repair then drops those margins and repairs what sign-off itself would miss: it bypasses a buffer whose only
+load is the next buffer of a short path, sizes up cells on paths still short, turns a `buf_1` on a load over 320 um
+into a `buf_2`, keeps delay cells out of its buffering and repairs hold against 0.08 ns. `runs/13_spares.rst` and
+`runs/15_compact_block.rst` give the trials of the spare plans and the misses that led to each change.
 
 ## Using it
 
@@ -181,23 +183,25 @@ and sign-off's recorded figures (`runs/signoff.csv`).
 
 ## Known weaknesses
 
-- Release 1.1 is not declared. The base's routed loop slack is 0.477 ns, 23 ps short of R10, because the flow's 1.0 ns
-  margin on the mergers' strobes and seals took repair effort from the loop and the stall copy's clock arrives 0.36 ns
-  early. The ECO revision misses setup at the slow corner (-0.613 ns) and `shot_ready`'s budget (-0.493 ns), both in
-  `signoff/pending`, because its compare runs on spread, fixed-size spares.
-- The ECO revision's loop slack with the counter and compare is -0.474 ns against 0: the same wait that misses setup
-  reaches `u_outline_store.first_bank_stall` late.
+- The metal-only ECO holds thin margins: its worst wait path keeps +0.151 ns of loop slack routed, and its setup
+  slack (+0.062 ns) is the base's own. A larger ECO on the same spares would need the base to keep more room behind
+  the entry gates, which costs repair effort in every base run (the global route's repair took 1198 s instead of about
+  500 s).
+- The base's timing closure leans on a scripted last step: the post-route repair bypasses series buffers and sizes
+  cells on paths that `repair_timing` leaves short (it made no move on a clock gate's enable from `pass_a_ready`,
+  RSZ-0075). In run 16 it bypassed one buffer and sized none.
+- The ECO trial at the tree stage (`make flow-eco-trial`) read plan D's worst ECO path 0.4 ns worse than sign-off's
+  extraction of the routed ECO, and run 13's trial at global route read one 0.9 ns better: trials rank plans, they do
+  not predict the routed slack.
 - The ECO stage can use only the spares that the base holds. Cells of the ECO keep their spare names
   (`spare_counters_015_sdfrbpq_1` holds a counter bit), which equivalence matches to the RTL by function.
-- The global router's estimate put a spare mapping 0.9 ns better than sign-off's extraction of the routed result
-  (`runs/13_spares.rst`), so trials at global route rank plans but do not predict the routed slack.
 - Mutants 22, 104, 100 and 102 survive sign-off's mutant run on the ECO revision, because none of them changes what
   its ports show. Mutant 100 is proved equivalent (`make prove-eco`). The other three rest on the ECO's rule that a
   block of each pass always stays free, so that block 63 is never allocated, which `make prove-eco` also proves.
 - The SRAMs are black boxes to DRC and LVS, which use the kit's views.
 - The IR drop is judged for an assumed chip grid (a TopMetal2 strap per rail every 151.2 um). A sparser chip grid
   needs it judged again (integration notes, Supply feed points).
-- Hold at the fast corner keeps only 8 ps in the base. The clock skew at the registers is 0.74 ns at the slow corner:
+- Hold at the fast corner keeps only 26 ps in both revisions. The clock skew at the registers is 0.66 ns at the slow corner:
   the tree builder balances with a clock wire resistance five times the routed one, and one attempt to correct it cost
   the loop 0.1 ns and was dropped (`runs/09_clock_tree.rst`).
 - The netlist trace and scan runs add small output delays to the kit's flop models and check function only.
