@@ -98,3 +98,12 @@ Result
   the counter and compare +0.151 ns.
 
 ``--record`` wrote the new figures of both revisions to ``runs/signoff.csv``.
+
+The release bars then ran on the same databases in the same clone, ``make release SIGNOFF_CORES=6`` (``signoff run
+--release`` for each configuration, out ``build/signoff/release_base`` and ``release_eco``), in 870 s::
+
+    pass  release_base           SIGNOFF PASS cps_splitter: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    pass  release_eco            SIGNOFF PASS cps_splitter-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Release 1.1 is therefore commit dec1edc. Later commits add records and documents and the figures that ``--record``
+wrote; the files that build the layouts are unchanged.

@@ -38,3 +38,4 @@ T-D,21ed83c (plan D; build/flow_d),ECO trial on the tree-stage database (flow es
 15-E3-eco,dec1edc (build/flow_e3),ECO on that base; sign-off timing frozen equiv pass,0.062,0,0.026,,,,,15_compact_block.rst
 16,dec1edc (clean clone),make signoff: base SIGNOFF PASS; every own check passes,0.062,0,0.026,0,0,900764,0.612 (routed); 0.756 (global route),16_release.rst
 16-eco,dec1edc (clean clone),make signoff: ECO as a change of metal only; SIGNOFF PASS; every own check passes,0.062,0,0.026,0,0,900764,0.151,16_release.rst
+R16,dec1edc (run 16's databases),make release: signoff run --release on both; base and ECO SIGNOFF PASS,,,,,,,,16_release.rst
