@@ -8,12 +8,12 @@ PYTHON_EXE ?= python3
 include flow/flow.mk
 include eco/eco.mk
 
-.PHONY: all ci bench trace early model reset-x views views-revision signoff release checks selftest clean
+.PHONY: all ci bench trace reset-crossing early model reset-x views views-revision signoff release checks selftest clean
 
 all: flow-place
 
 # landing checks
-ci: bench trace flow-ci early
+ci: bench trace reset-crossing flow-ci early
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/bench
@@ -22,6 +22,10 @@ bench:
 trace:
 	scripts/workload_trace.sh check-rtl
 	scripts/workload_trace.sh self-test
+
+# each end of the ring handshake keeps still between its own edges when the other domain is reset
+reset-crossing:
+	scripts/reset_crossing_check.sh
 
 early: flow-global-place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
@@ -198,7 +202,7 @@ checks:
 	    workload_trace views) $(if $(filter base,$(REVISION)),loop_slack_route_base))
 
 # each own check on the bad inputs that it must reject
-SELFTEST_STEPS = workload_trace scan_shift clock_tree clock_record topmetal2 loop_slack gds_dates flow_cases
+SELFTEST_STEPS = workload_trace reset_crossing scan_shift clock_tree clock_record topmetal2 loop_slack gds_dates flow_cases
 
 # The loop slack verdict must reject a log whose slack is short of the limit and a log without the figure.
 loop_selftest = ( mkdir -p $(STEP_LOGS)/openroad && for case in short missing; do \
@@ -212,11 +216,20 @@ clock_record_selftest = ( if scripts/clock_record.sh $(FLOW_REPAIR_RESULTS)/6_fi
     build/signoff/selftest/clock_record; then echo "clock record passed without sign-off's outputs"; exit 1; fi; \
     echo "clock record rejects a missing sign-off folder" )
 
+# The reset crossing test must fail on the RTL whose main end takes the ring reset straight from its port.
+reset_crossing_selftest = ( rm -rf $(STEP_LOGS)/reset_crossing_rtl && cp -r rtl $(STEP_LOGS)/reset_crossing_rtl && \
+    patch -s -p2 -d $(STEP_LOGS)/reset_crossing_rtl < tests/cases/reset_crossing_async_clear.patch && \
+    if RTL_DIR=$(STEP_LOGS)/reset_crossing_rtl RESET_CROSSING_OUT=$(STEP_LOGS)/reset_crossing \
+        scripts/reset_crossing_check.sh; then \
+        echo "reset crossing test passed tests/cases/reset_crossing_async_clear.patch"; exit 1; fi; \
+    echo "reset crossing test rejects tests/cases/reset_crossing_async_clear.patch" )
+
 selftest: STEP_LOGS = build/signoff/selftest
 selftest:
 	@rm -rf $(STEP_LOGS)
 	@mkdir -p $(STEP_LOGS)
 	$(call step,workload_trace,scripts/workload_trace.sh self-test)
+	$(call step,reset_crossing,$(reset_crossing_selftest))
 	$(call step,scan_shift,scripts/scan_shift.sh self-test)
 	$(call step,clock_tree,scripts/clock_tree_report.sh self-test)
 	$(call step,topmetal2,$(PYTHON_EXE) scripts/topmetal2_check.py --self-test)

@@ -17,13 +17,19 @@ create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# fill-shot loop registers
+# Every register that the issue units' pick and allocation load: the stall copies and the clip hold, the issue units'
+# own state (mask, pick, free list, queue ends, links and empty flags), the queues' write pins, and the mergers'
+# drain state, which the ECO's wait also reaches. The flow's loop margin and the loop slack figure both take this list.
+set loop_register_pattern {u_(intake\.stall|outline_store\..*(stall|clip_hold)|clipper\.stall|issue_[ab]\..*|queue_[ab]\..*write_(pin|address_pin|data_pin)|merger_[ab]\.(stall|read_queue|committed|strobe|sealed)).*}
+
 # fill-shot loop margin
 if {$sdc_mode eq "flow"} {
     # The stall terms and the free list must keep 0.5 ns for the ECO's block counter and compare, so the flow
-    # repairs these registers against that much more uncertainty. Sign-off times them at the plain figure. The ECO's
-    # wait also reaches the mergers' strobes and seals and the issue units' queue and link tables behind the entry
-    # gates, and a change of metal only cannot resize those paths, so they keep 0.5 ns too.
-    set loop_registers [get_cells -regexp {u_(intake\.stall|outline_store\..*(stall|clip_hold)|clipper\.stall|issue_[ab]\.(stall|fresh|free|queue_|block_needed|mask|pick|g_link|g_queue)|merger_[ab]\.(stall|read_queue|committed|strobe|sealed)).*}]
+    # repairs the loop registers against that much more uncertainty. Sign-off times them at the plain figure. A
+    # change of metal only cannot resize the paths that the ECO's wait reaches behind the entry gates, so those keep
+    # 0.5 ns too.
+    set loop_registers [get_cells -regexp $loop_register_pattern]
     # The routed loop slack has come out 0.07 to 0.21 ns below the global route's (plans B and C, runs 12 and 16), so
     # the flow keeps 0.1 ns more than the 0.5 ns that the loop must hold, and from the clock tree on, where the repair
     # at the tree and at global route sets the loop slack that routing starts from, 0.2 ns more: global route must

@@ -2,13 +2,13 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the
-plan alone. A second review of the plan followed, and row S5 came from a run of the ECO revision's testbench. Rows T1
-to T4 come from the plan of release 1.1, spare cells in the base and the ECO as a change of metal only, which was read
-for faults before it was filed, and row T5 from the runs of that plan (run records 14 and 15). Rows C1 to C5 come
-from the plan of release 1.2, the main clock tree rebuilt, which was read for faults before it was filed, and rows C6
-to C8 from the review of release 1.1 that came with it. Each row
-gives the failing case, its severity, the fix now in the specification and the bench run or flow run that covers it.
-Bench runs are named by their plusargs.
+plan alone. A second review of the plan followed, and row S5 came from a run of the ECO revision's testbench. Rows T1 to
+T4 come from the plan of release 1.1, spare cells in the base and the ECO as a change of metal only, which was read for
+faults before it was filed, and row T5 from the runs of that plan (run records 14 and 15). Rows C1 to C5 come from the
+plan of release 1.2, the main clock tree rebuilt, which was read for faults before it was filed, and rows C6 to C8 from
+the review of release 1.1 that came with it. Rows D1 to D6 come from findings against release 1.2: the reset crossing
+between the clock domains and the loop slack figure. Each row gives the failing case, its severity, the fix now in the
+specification and the bench run or flow run that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -214,8 +214,8 @@ Bench runs are named by their plusargs.
      - ``flow/spares.tcl`` sized seven base cells by their synthesized names and only warned when a name was
        missing, so a change upstream of the spare stage would silently build another base.
      - medium
-     - A missing name, or a cell of another function than the size it is to take, stops the flow (FLW-912,
-       FLW-918). The cells are still named, not found from the entry gates' paths.
+     - A missing name, or a cell of another function than the size it is to take, stopped the flow (FLW-912,
+       FLW-918). Row D6 removed the named sizes.
      - the global placement stage run with a name changed and with a function changed (run record 17)
    * - C7
      - Each GDS carried the time it was written, so no rebuild could repeat the release record's SHA-256 of a GDS.
@@ -228,3 +228,49 @@ Bench runs are named by their plusargs.
      - low
      - The README gives sign-off's clock, sequential, macro and combinational figures for run 16 and the release run.
      - README, Targets and results
+   * - D1
+     - ``rst_ring_n`` falling inside the setup window of the edge at which the outline banks' pin registers take an
+       OUTLINE write cleared ``outline_request`` between two ``clk`` edges, since the main end took the ring reset
+       straight from the port. The 42 pin registers could take the write enable with a stale address or data, and the
+       bank wrote a mixed word into another item. A CONTROL, GEOMETRY, WEIGHT or FILL_FACTOR write or a STATUS clear
+       could tear the same way.
+     - high
+     - Each end of the handshake samples the other domain's reset as data through a two-stage synchronizer of its own
+       domain and is cleared at its own edges. A command executed at or before the clearing edge completes whole.
+     - ``make reset-crossing`` (``tb/cps_reset_crossing_tb.sv``), which fails on the earlier design; ``test=reset_ring``
+   * - D2
+     - ``rst_n`` at a command's answer edge cleared the ring end's answer synchronizer and ``answer_seen`` between two
+       ring edges while the segment loaded the answer, so the outcome and value bits could take different sides.
+     - high
+     - As D1 for the ring end. The answer edge gives outcome 3 while the ring end's synchronizer shows the main reset.
+     - ``make reset-crossing``; ``test=reset_main``
+   * - D3
+     - With the other domain's reset taken through a synchronizer, a toggle that one domain's own reset turns back
+       could cross one edge before that reset did: the main end would execute the last command again, or the ring end
+       would answer with the previous command's outcome.
+     - high
+     - The toggles pass three-stage synchronizers, one stage more than the resets, so the clear is seen no later than
+       the toggle.
+     - sign-off's crossing check of the three stages; the ordering rests on the stage count and is not simulated
+   * - D4
+     - The main end took the command from the segment, which ``rst_ring_n`` clears at once, and with the ring reset
+       now seen two or three edges later it would execute a frame torn at the capture edge.
+     - high
+     - The ring end copies the command into a register that no reset clears at the edge at which it sends the
+       request, and the main end takes it from there.
+     - sign-off's crossing check (qualified crossing); ``make reset-crossing`` for the command after each reset
+   * - D5
+     - The loop slack figure took its endpoints from a list of its own that left out the issue units' queue ends,
+       links and empty flags, which the flow's loop margin named, and its global-route figure used the platform's wire
+       estimate instead of the flow's.
+     - medium
+     - One list in the constraints holds every register that the pick and the allocation load, and both the loop
+       margin and the figure take it. The global-route figure uses ``flow/parasitics.tcl``.
+     - own checks ``loop_slack_base``, ``loop_slack_route_base`` and ``loop_slack_eco`` of run 19
+   * - D6
+     - The mend of D1 to D4 changes synthesis's names, and none of the seven cells that ``flow/spares.tcl`` sized by
+       name has a counterpart of the same function, inputs and loads in the new netlist.
+     - low
+     - The named sizes are removed. The flow's margins on the entry gates' paths size the wait's paths of the new
+       netlist.
+     - the ECO revision's sign-off of run 19

@@ -66,7 +66,9 @@ Timing budgets
 Budgets count from the mean clock arrival at the block's port registers. Every input is timed with an ``sg13g2_buf_4``
 driving it, and every output with 10 fF of load. ``clk`` and ``clk_ring`` are asynchronous, and the chip must not
 time paths between them. ``rst_n`` and ``rst_ring_n`` are asynchronous, each held low for at least 200 ns, and are
-released through the block's own synchronizers, so the release takes effect only with the clock running.
+released through the block's own synchronizers, so the release takes effect only with the clock running. The other
+domain also samples each reset through its own synchronizer. ``clk_ring`` may stop between a command's answer and the
+next ``ring_load``, and runs during each reset and for four ring cycles after it.
 
 Power
 -----
@@ -289,12 +291,12 @@ Each tie cell carries the name of its wait as the property ``entry_control``.
      - the pass's ``reserve_wait``
      - nothing is filed while the pass waits
 
-The base also carries the sizes that the release 1.0 ECO's repair gave seven base cells on the wait's paths
-(``_40855_``, ``_40955_``, ``_41650_``, ``_43312_``, ``_43424_``, ``_66419_`` and ``_66449_``). A change of metal
-cannot resize the base's paths behind the entry gates, where the wait arrives 1.5 to 2 ns after the register that each
-gate reads, so the flow repairs every path through an entry gate against a period 1 ns shorter, and the loop's
-registers, the mergers' strobes, seals, read queues and commits and the issue units' queue and link tables against
-0.6 ns of margin (``constraints/cps_splitter.sdc``, mode flow). Sign-off times the base at its own uncertainty.
+A change of metal cannot resize the base's paths behind the entry gates, where the wait arrives 1.5 to 2 ns after the
+register that each gate reads, so the flow repairs every path through an entry gate against a period 1 ns shorter, and
+the loop's registers against 0.6 ns of margin, 0.7 ns from the clock tree on (``constraints/cps_splitter.sdc``, mode
+flow). The loop's registers are listed once, in the constraints, as every register that the pick and the allocation
+load: the stall copies, the issue units' state, the queues' write pins and the mergers' drain state, which the wait also
+reaches. The loop slack figure takes the same list. Sign-off times the base at its own uncertainty.
 
 Spares used by the ECO
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -348,7 +350,7 @@ The ECO revision has the ports, pins, outline, power grid, clock tree and every 
 shares every base layer with the base and differs only in metal. The chip takes either one without change.
 
 * Behaviour: a crossing character waits in front of its first fill shot while fewer than seven blocks are free in a
-  pass, and the data preparation keeps the fill shots pending from earlier shots within 57 blocks (the base: 64). The
+  pass, and the data preparation keeps the fill shots pending from earlier shots within 57 blocks (the base: 63). The
   status bit of a pass's free-list stall is also set by a wait.
 * Registers: each issue unit adds a seven-bit count of blocks in use, ``u_issue_a.used_blocks`` and
   ``u_issue_b.used_blocks``. These 14 registers are spare scan flops of the base, which keep their spare names in the

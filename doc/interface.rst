@@ -274,11 +274,16 @@ pass.
 ``pass_x_progress_valid`` is a one-cycle strobe naming a slot in ``pass_x_progress_subfield``. Strobes are kept in
 arrival order, up to eight per pass that have not yet ended, and each starts one drain. A drain of slot q sends exactly
 the fill shots of queue q that were filed for shots accepted at or before the edge at which its strobe was sampled and
-that no earlier drain has sent, in filing order. A drain ends once it has sent its last such fill shot, which can be
-after the strobe by as long as those shots take to pass the pipeline. Fill shots filed for shots accepted after the strobe
-wait for a later strobe of that slot. The next strobe's drain starts when the previous one has ended, so the fill shots
-of one pass leave in strobe order. A strobe that arrives while eight strobes of its pass are outstanding is dropped, and
-the status register records it.
+that no earlier drain has sent, in filing order. A drain ends at the edge at which it reads its last such fill shot from
+its queue, at least six edges before that fill shot is offered on ``pass_x_data``, and that edge can come after the
+strobe by as long as those shots take to be filed. A drain with nothing to send ends at the latest of edge S + 3, where
+S is the edge at which its strobe was sampled, two edges after the last shot of its pass accepted at or before edge S
+leaves the issue unit, and one edge after the previous drain of its pass ends. A shot leaves the issue unit at the edge
+at which its last fill shot of that pass is filed, or, with none, at the edge at which its character shot goes to the
+merger (edge 4 after its acceptance when no stall holds it). A strobe stops counting toward the eight at the edge at
+which its drain ends. Fill shots filed for shots accepted after the strobe wait for a later strobe of that slot. The
+next strobe's drain starts when the previous one has ended, so the fill shots of one pass leave in strobe order. A
+strobe that arrives while eight strobes of its pass are outstanding is dropped, and the status register records it.
 
 Characters and fill shots share the pass stream. Their interleaving is set by the pipeline timing and is reproduced
 exactly by every revision of the design, but the reference model does not predict it. Within one edge the merger puts a
@@ -290,21 +295,27 @@ The data preparation must keep to these rules, which the design relies on and do
   until its strobe;
 * every shot that files into a subfield is accepted no later than that subfield's strobe;
 * the fill shots of one pass that are pending fit in 63 blocks, where a queue with n pending fill shots counts as
-  (n + 6) div 4 blocks. A fill shot is pending from the acceptance of its shot until it is sent, whether or not its
-  strobe has been sent, because a drain waits for every shot that its strobe counted. The count allows for a queue
-  whose oldest entry sits in the last slot of a block that an earlier drain has partly read, and the 64th block is
-  kept because nothing is filed while the free list is empty.
+  (n + 6) div 4 blocks, and an empty queue as none. A fill shot is pending from the acceptance of its shot until it is
+  sent, whether or not its strobe has been sent, because a drain waits for every shot that its strobe counted. The
+  count allows for a queue whose oldest entry sits in the last slot of a block that an earlier drain has partly read,
+  and the 64th block is kept because nothing is filed while the free list is empty. This is the base revision's rule.
+  In the ECO revision the fill shots pending from earlier shots fit in 57 blocks, counted the same way, when each
+  crossing character is accepted.
 
 Throughput and latency
 ----------------------
 
-Without back-pressure and with both passes' free lists non-empty:
+Without back-pressure, with both passes' free lists non-empty and no drain sending:
 
 * a shot is accepted in every cycle in which ``shot_valid`` is high and no character ahead of it is crossing;
 * a character with n fill shots in its busier pass holds the intake for max(0, n − 1) cycles, because its issue unit
   files one fill shot per cycle and per pass, the first in the cycle in which the character shot goes to the merger;
-* the character shot of a shot accepted at edge 0 is offered on ``pass_x_data`` from edge 6, when the pass's output
-  buffer is empty, so the intake-to-output latency is 6 cycles against the limit of 8.
+* the character shot of a shot accepted at edge 0 is offered on ``pass_x_data`` from edge 6 plus one edge for each edge
+  at which the pipeline is held after its acceptance, when the pass's output buffer is empty, so a shot that no stall
+  holds takes 6 cycles against the limit of 8.
+
+While a drain sends, its fill shots and the characters share the pass's one word per cycle, fill shots first, and the
+intake is held as the output buffer requires.
 
 ``shot_ready`` is low while the splitter is in reset or disabled, and in every cycle in which the pipeline is held. The
 pipeline is held when any of these holds at the next edge:
@@ -426,24 +437,33 @@ disabled and idle.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. Each must be held
-low for at least four ring periods (200 ns), which covers both synchronizers and the handshake between the domains.
-``test_mode`` bypasses the synchronizers.
+Each reset is asserted asynchronously in its own domain and released through a two-stage synchronizer there. Each must
+be held low for at least four ring periods (200 ns) with both clocks running, which covers the synchronizers of both
+domains and the handshake between them. ``test_mode`` bypasses the release synchronizers. ``clk_ring`` may stop between
+a command's answer and the next ``ring_load``, and runs during each reset and for four ring cycles after it.
 
 ``rst_n`` alone clears the whole main domain: the pipeline, the issue units and their free lists, the boundary queues'
-heads and tails, the mergers and their strobes, and the CONTROL, STATUS, GEOMETRY, WEIGHT and FILL_FACTOR registers. Words
-in flight and pending fill shots are lost. The outline store keeps its content. ``shot_ready`` and ``pass_x_valid`` are
-low from the assertion until the enable is written again, and progress strobes are ignored during the reset. A ring
-command in flight, or one loaded while the main domain is in reset, is answered with outcome 3. Such a command is not
-executed, unless the main domain had executed it just before the reset. The reset clears every register that it could
-have written, so only an OUTLINE write can outlive the reset in this way.
+heads and tails, the mergers and their strobes, and the CONTROL, STATUS, GEOMETRY, WEIGHT and FILL_FACTOR registers.
+Words in flight and pending fill shots are lost. The outline store keeps its content. ``shot_ready`` and
+``pass_x_valid`` are low from the assertion until the enable is written again, and progress strobes are ignored during
+the reset. A ring command in flight, or one loaded while the main domain is in reset, is answered with outcome 3. Such a
+command is not executed, unless the main domain had executed it just before the reset. The reset clears every register
+that it could have written, so only an OUTLINE write can outlive the reset in this way. Counting ring edges from the
+edge that takes ``ring_load`` as edge 0, the answer is loaded at edge 5. An assertion of ``rst_n`` before edge 3 gives
+outcome 3. The main domain answers every command before edge 2, so an assertion after edge 3 leaves the command's own
+answer, and one inside the setup and hold window of edge 3 gives either.
 
-``rst_ring_n`` alone clears the ring segment (``ring_out`` low) and the ring end of the handshake. The main domain goes on
-with traffic and keeps its registers, and STATUS bit 4 is set. When both resets are asserted together, STATUS bit 4 can
-read either value afterwards, depending on which release the main domain sees last. A command whose execution had not started in the main
-domain is dropped, and one that had started completes, but its answer is lost.
+``rst_ring_n`` alone clears the ring segment (``ring_out`` low) and the ring end of the handshake. The main domain goes
+on with traffic and keeps its registers, and STATUS bit 4 is set. When both resets are asserted together, STATUS bit 4
+can read either value afterwards, depending on which release the main domain sees last. The main end of the handshake is
+cleared at the third or fourth ``clk`` edge after the assertion. A command that the main end executes at or before that
+edge completes whole, an OUTLINE write included, but its answer is lost. A command not executed by then is dropped.
 
-Both ends of the handshake are held in reset by either reset, each through a synchronizer of its own domain, so that
-after any reset the two ends start together. No command is executed twice, and the answer after a reset belongs to the
-command that preceded it. The first command loaded after both resets have been released for four ring cycles is executed
-normally.
+Each end of the handshake samples the other domain's reset through a two-stage synchronizer of its own domain, on
+assertion and on release alike, and is cleared at its own clock edges for as long as that synchronizer shows the reset.
+Neither end therefore changes between its own edges when the other domain is reset, and after any reset the two ends
+start together. The toggles between the ends pass three-stage synchronizers, one stage more than the other domain's
+reset, so a toggle that a reset turns back is never taken for a command or an answer. The main end takes the command
+from a copy that the ring end makes when it sends the request and that no reset clears. No command is executed twice,
+and the answer after a reset belongs to the command that preceded it. The first command loaded after both resets have
+been released for four ring cycles is executed normally.

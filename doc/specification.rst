@@ -187,8 +187,9 @@ With fewer than seven lanes, an outline of more rectangles than lanes takes a se
 known only at the bank output, too late for ``stall_next``, so a register beside bank 0 (``clip_hold``) takes it from
 the bank output and holds I, C, O and the bank reads at the next edge. P then takes a bubble (``p_valid`` low and
 ``load_pieces`` zero) while the first rectangles' pieces are kept, and loads one edge later. Every shot behind such an
-outline is delayed by one edge, so up to three long outlines in a row delay a shot by three edges, beyond the latency
-limit. ``CLIP_LANES`` is 7 for that reason (see the run record of the first synthesis).
+outline is delayed by one edge, a held edge that the latency limit does not count, but a stream of such outlines is
+accepted only every other cycle, below the peak rate of one shot per cycle. ``CLIP_LANES`` is 7 for that reason, at a
+cost of about 2,000 cells against four lanes (see the run record of the first synthesis).
 
 Boundary queues and drains
 --------------------------
@@ -235,8 +236,8 @@ all left ends at edge S + 3.
 
 A drain waits for every shot that its strobe counts, including one held in the issue unit by a free-list stall. If such
 a drain has nothing left to read while the blocks are held by queues that only later drains read, the pass cannot go on.
-The data preparation's limit of 64 blocks therefore holds for every fill shot that is filed and not yet sent, counted
-per queue in whole blocks from the block of its oldest entry, and with it the free list never runs empty.
+The data preparation's limit of 63 blocks therefore holds for every fill shot that is filed and not yet sent, counted per
+queue as the Interface's block rule counts them, and with it the free list never runs empty.
 
 The merger weights every word as the Output word section states. A character is weighted on its way from P into the
 input register. A fill shot is weighted in two stages after the capture registers, the pass weight in the first and the
@@ -249,7 +250,10 @@ Configuration
 -------------
 
 The ring segment and the ring end of the handshake run on ``clk_ring``. A command crosses into the main domain as held
-data qualified by a toggle that passes a two-stage synchronizer, and the answer returns the same way. The registers sit in
+data qualified by a toggle that passes a three-stage synchronizer, and the answer returns the same way. The held command
+is a copy of the segment that the ring end takes at the edge at which it changes the request toggle. No reset clears
+the copy, so a ring reset at the main end's capture edge cannot tear the command, and the answer words in the main
+domain are likewise never reset. The registers sit in
 the main domain, beside the units that read them. Their values are static while any unit reads them, because only
 CONTROL and STATUS change while the splitter is enabled or busy.
 
@@ -272,13 +276,17 @@ Clocks and resets
      - 40 ns
      - the ring segment and the ring end of the handshake
 
-The two clocks are asynchronous. The only paths between them are the handshake's toggles, each into a two-stage
-synchronizer, and the held command and answer words, which are stable for at least two cycles of the receiving clock
-before they are sampled. The constraints bound these paths with a maximum delay of one period of the faster clock.
+The two clocks are asynchronous. The only paths between them are the handshake's toggles, each into a three-stage
+synchronizer, each reset into the other domain's two-stage synchronizer, and the held command and answer words, which
+are stable for at least two cycles of the receiving clock before they are sampled. The constraints bound these paths
+with a maximum delay of one period of the faster clock.
 
-Each reset is released through a synchronizer of its own domain. Either reset also holds both ends of the handshake,
-through one synchronizer in each domain. The minimum reset length of four ring periods covers two ring cycles of
-synchronizer, two more for the other domain's view of it, and the handshake's return.
+Each reset is asserted asynchronously in its own domain and released through a synchronizer there. The other domain
+samples it as data through a two-stage synchronizer of its own, on assertion and release alike, and clears its end of
+the handshake at its own edges for as long as that synchronizer shows the reset. The ring end sees an assertion of
+``rst_n`` within three ring edges and the main end one of ``rst_ring_n`` within four ``clk`` edges, so the minimum reset
+length of four ring periods clears the other end before the reset domain is released. A toggle that a reset turns back
+passes one synchronizer stage more than that reset, so the clear always comes first.
 
 Registers that hold on the stall or an enable are clock-gated through ``cps_clock_gate`` (``sg13g2_slgcp_1``) where
 the group is large, with ``scan_en`` on the gate's test enable. The issue units' queue positions and links, six to

@@ -330,7 +330,7 @@
      assign bank_address[bank] = address;
 --- a/rtl/cps_splitter.sv
 +++ b/rtl/cps_splitter.sv
-@@ -90,6 +90,14 @@
+@@ -86,6 +86,14 @@
  
    assign stall_next = stall_pieces_a || stall_blocks_a || stall_room_a || stall_pieces_b || stall_blocks_b || stall_room_b;
  
@@ -345,7 +345,7 @@
    // configuration ring
    logic enable;
    logic [3:0] sf_log2;
-@@ -164,6 +172,7 @@
+@@ -159,6 +167,7 @@
      .rst_n(main_rst_n),
      .scan_en(scan_en),
      .stall_next(stall_next),
@@ -353,7 +353,7 @@
      .clip_hold(clip_hold),
      .enable(enable),
      .sf_log2(sf_log2),
-@@ -201,6 +210,7 @@
+@@ -196,6 +205,7 @@
      .rst_n(main_rst_n),
      .scan_en(scan_en),
      .stall_next(stall_next),
@@ -361,7 +361,7 @@
      .shot_accept(shot_accept),
      .shot_code(shot_data[SHOT_CODE_MSB:SHOT_CODE_LSB]),
      .c_active(c_pass_a || c_pass_b),
-@@ -235,6 +245,7 @@
+@@ -230,6 +240,7 @@
      .rst_n(main_rst_n),
      .scan_en(scan_en),
      .stall_next(stall_next),
@@ -369,7 +369,7 @@
      .clip_hold(clip_hold),
      .c_valid(c_valid),
      .c_pass_a(c_pass_a),
-@@ -287,12 +298,14 @@
+@@ -282,12 +293,14 @@
      .clk(clk),
      .rst_n(main_rst_n),
      .stall_next(stall_next),
@@ -384,7 +384,7 @@
      .character_valid(character_valid_a),
      .write_valid(write_valid_a),
      .write_address(write_address_a),
-@@ -326,6 +339,8 @@
+@@ -321,6 +334,8 @@
      .rst_n(main_rst_n),
      .test_enable(scan_en),
      .stall_next(stall_next),
@@ -393,7 +393,7 @@
      .weight(weight_a),
      .fill_factor(fill_factor),
      .shot_accepted(accepted_a),
-@@ -374,12 +389,14 @@
+@@ -369,12 +384,14 @@
      .clk(clk),
      .rst_n(main_rst_n),
      .stall_next(stall_next),
@@ -408,7 +408,7 @@
      .character_valid(character_valid_b),
      .write_valid(write_valid_b),
      .write_address(write_address_b),
-@@ -413,6 +430,8 @@
+@@ -408,6 +425,8 @@
      .rst_n(main_rst_n),
      .test_enable(scan_en),
      .stall_next(stall_next),

@@ -115,7 +115,7 @@ for {set index 0} {$index <= 8} {incr index} {
     if {[dict keys $clocks] ne $expected} {
         fail "chain $index is clocked by [dict keys $clocks], planned $expected"
     }
-    if {[llength $flops] && [regexp {\.first\$_} [[lindex $flops end] getName]]} {
+    if {[llength $flops] && [regexp {\.(first|middle)\$_} [[lindex $flops end] getName]]} {
         fail "chain $index ends on the synchronizer stage [[lindex $flops end] getName]"
     }
     puts "scan chain $index: [llength $flops] flops on [dict keys $clocks]"

@@ -30,8 +30,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Each synchronizer's two stages stay together, first then second, so that no chain ends on a first stage and the
-# first stage's output reaches nothing but its own second stage.
+# Each synchronizer's stages stay together in order, so that no chain ends on a stage before the last and each such
+# stage's output reaches nothing but the next stage.
 foreach inst [array names domain] {
     set name [$inst getName]
     if {[regexp {^(.*)\.first\$_} $name -> prefix]} {
@@ -39,31 +39,36 @@ foreach inst [array names domain] {
     }
 }
 foreach prefix [array names first_stage] {
-    set first $first_stage($prefix)
-    set second ""
-    foreach load [[[$first findITerm Q] getNet] getITerms] {
-        set other [$load getInst]
-        if {[[$load getMTerm] getName] eq "D" && [info exists domain($other)] &&
-            [string match "$prefix.q\$_*" [$other getName]]} {
-            set second $other
+    set stage $first_stage($prefix)
+    set members [list $stage]
+    while {![string match "$prefix.q\$_*" [$stage getName]]} {
+        set next ""
+        foreach load [[[$stage findITerm Q] getNet] getITerms] {
+            set other [$load getInst]
+            if {[[$load getMTerm] getName] eq "D" && [info exists domain($other)] &&
+                [string match "$prefix.*" [$other getName]]} {
+                set next $other
+            }
         }
+        if {$next eq "" || [llength $members] > 2} {
+            utl::error FLW 953 "synchronizer $prefix has no last stage behind [$stage getName]"
+        }
+        lappend members $next
+        set led($next) 1
+        set stage $next
     }
-    if {$second eq ""} {
-        utl::error FLW 953 "synchronizer $prefix has no second stage behind [$first getName]"
-    }
-    set follower($first) $second
-    set led($second) 1
+    set followers($first_stage($prefix)) [lrange $members 1 end]
 }
 
-# placement units: a flop, or a synchronizer's two stages
+# placement units: a flop, or a synchronizer's stages
 foreach clock {clk clk_ring} {
     set units($clock) {}
 }
 foreach inst [array names domain] {
     if {[info exists led($inst)]} continue
     set members [list $inst]
-    if {[info exists follower($inst)]} {
-        lappend members $follower($inst)
+    if {[info exists followers($inst)]} {
+        lappend members {*}$followers($inst)
     }
     lassign [$inst getLocation] x y
     lappend units($domain($inst)) [list $x $y $members]

@@ -499,23 +499,6 @@ proc cps_spares::run {} {
         entry_d_gate "u_issue_$pass.fresh\$_DFF_PN0_" u_issue_$pass.reserve_wait
     }
 
-    # the sizes that the release 1.0 ECO's repair gave base cells on the wait's paths
-    foreach {name master} {_40855_ sg13g2_inv_2 _40955_ sg13g2_nand2_2 _41650_ sg13g2_nand2_2 _43312_ sg13g2_nand2_2
-        _43424_ sg13g2_nor2b_2 _66419_ sg13g2_nor2_2 _66449_ sg13g2_inv_2} {
-        # The names are synthesis's, so a change upstream would give them to other cells: a missing name, or a cell
-        # of another function than the size it is to take, stops the flow.
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            utl::error FLW 912 "spares: no base cell $name to size as $master"
-        }
-        set function [regsub {_[0-9]+$} [[$inst getMaster] getName] {}]
-        if {$function ne [regsub {_[0-9]+$} $master {}]} {
-            utl::error FLW 918 "spares: base cell $name is a [[$inst getMaster] getName], not the function of $master"
-        }
-        utl::info FLW 913 "$name ([[$inst getMaster] getName]) becomes $master"
-        $inst swapMaster [[ord::get_db] findMaster $master]
-    }
-
     # The counters and their compare go beside the issue units' stall copies and fresh registers, where the wait
     # enters the loop.
     set x_sum 0
@@ -625,7 +608,7 @@ proc cps_spares::run {} {
             for {set link 1} {$link < [llength $links]} {incr link} {
                 set from [lindex $links [expr {$link - 1}]]
                 set to [lindex $links $link]
-                if {[string match *.first\$* [$from getName]]} continue
+                if {[regexp {\.(first|middle)\$} [$from getName]]} continue
                 lassign [$to getLocation] to_x to_y
                 set cost [expr {[distance $from $x $y] + [distance $to $x $y] - [distance $from $to_x $to_y]}]
                 if {$best eq "" || $cost < [lindex $best 0]} {

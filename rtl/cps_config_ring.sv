@@ -3,13 +3,12 @@ module cps_config_ring
 (
   input  logic        clk_ring,
   input  logic        ring_rst_n,
-  input  logic        ring_handshake_rst_n,
+  input  logic        main_reset_n,
   input  logic        ring_in,
   input  logic        ring_load,
   output logic        ring_out,
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        handshake_rst_n,
   input  logic        ring_reset_n,
   input  logic        idle,
   input  logic [1:0]  free_list_stall,
@@ -67,15 +66,18 @@ module cps_config_ring
   assign command = (segment[47:46] == OPERATION_READ) || (segment[47:46] == OPERATION_WRITE);
   assign answer_edge = busy && (busy_edges == ANSWER_EDGE - 3'd1);
 
-  // A command whose answer has not crossed by the fifth edge was reset on
-  // its way, since the main domain always answers within three ring periods.
+  // A command whose answer has not crossed by the fifth edge, or that meets
+  // a main reset there, was reset on its way, since the main domain always
+  // answers within two ring periods.
   logic [ADDRESS_WIDTH-1:0] frame_address;
+  logic answered;
   logic [1:0] frame_outcome;
   logic [31:0] frame_value;
 
   assign frame_address = segment[45:32];
-  assign frame_outcome = !command ? OUTCOME_NONE : ((answer_level != answer_seen) ? answer_outcome : OUTCOME_LOST);
-  assign frame_value = (command && (answer_level != answer_seen)) ? answer_value : 32'd0;
+  assign answered = main_reset_n && (answer_level != answer_seen);
+  assign frame_outcome = !command ? OUTCOME_NONE : (answered ? answer_outcome : OUTCOME_LOST);
+  assign frame_value = (command && answered) ? answer_value : 32'd0;
   assign answer_frame = {frame_outcome, frame_address, frame_value};
 
   always_ff @(posedge clk_ring or negedge ring_rst_n) begin
@@ -101,9 +103,13 @@ module cps_config_ring
 
   // handshake, ring end
   logic request_toggle;
+  logic [FRAME_WIDTH-1:0] request_frame;
 
-  always_ff @(posedge clk_ring or negedge ring_handshake_rst_n) begin
-    if (!ring_handshake_rst_n) begin
+  always_ff @(posedge clk_ring or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      request_toggle <= 1'b0;
+      answer_seen <= 1'b0;
+    end else if (!main_reset_n) begin
       request_toggle <= 1'b0;
       answer_seen <= 1'b0;
     end else begin
@@ -116,9 +122,21 @@ module cps_config_ring
     end
   end
 
-  cps_synchronizer u_answer_sync (
+  // The main end takes the command from this copy, which no reset clears, so
+  // that a ring reset at the main end's capture edge cannot tear the frame.
+  always_ff @(posedge clk_ring) begin
+    if (!busy && ring_load && command) begin
+      request_frame <= segment;
+    end
+  end
+
+  // A toggle that a reset turns back crosses one stage later than that reset
+  // does, so this end is cleared before it can take the toggle.
+  cps_synchronizer #(
+    .STAGES(3)
+  ) u_answer_sync (
     .clk(clk_ring),
-    .rst_n(ring_handshake_rst_n),
+    .rst_n(ring_rst_n),
     .d(answer_toggle),
     .q(answer_level)
   );
@@ -136,17 +154,18 @@ module cps_config_ring
   logic request_seen;
   logic [FRAME_WIDTH-1:0] command_frame;
 
-  cps_synchronizer u_request_sync (
+  cps_synchronizer #(
+    .STAGES(3)
+  ) u_request_sync (
     .clk(clk),
-    .rst_n(handshake_rst_n),
+    .rst_n(rst_n),
     .d(request_toggle),
     .q(request_level)
   );
 
-  // the segment holds the frame while busy, so it is sampled here as it stands
   always_ff @(posedge clk) begin
     if (state == STATE_IDLE && request_level != request_seen) begin
-      command_frame <= segment;
+      command_frame <= request_frame;
     end
   end
 
@@ -198,14 +217,26 @@ module cps_config_ring
 
   assign execute = (state == STATE_EXECUTE) && !refuse;
 
-  always_ff @(posedge clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
+  // A ring reset clears this end at the next edge, and a command executed at
+  // that edge still completes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      outline_request <= 1'b0;
+    end else begin
+      outline_request <= execute && is_outline;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       state <= STATE_IDLE;
       request_seen <= 1'b0;
-      outline_request <= 1'b0;
+      answer_toggle <= 1'b0;
+    end else if (!ring_reset_n) begin
+      state <= STATE_IDLE;
+      request_seen <= 1'b0;
       answer_toggle <= 1'b0;
     end else begin
-      outline_request <= 1'b0;
       case (state)
         STATE_IDLE: begin
           if (request_level != request_seen) begin
@@ -215,7 +246,6 @@ module cps_config_ring
         end
         STATE_EXECUTE: begin
           if (execute && is_outline) begin
-            outline_request <= 1'b1;
             state <= STATE_OUTLINE;
           end else begin
             state <= STATE_ANSWER;
@@ -274,21 +304,11 @@ module cps_config_ring
   end
 
   // status
-  logic ring_running;
   logic [6:1] status;
   logic [6:1] status_set;
   logic [6:1] status_clear;
 
-  cps_synchronizer #(
-    .RESET_VALUE(1'b1)
-  ) u_ring_reset_sync (
-    .clk(clk),
-    .rst_n(rst_n),
-    .d(ring_reset_n),
-    .q(ring_running)
-  );
-
-  assign status_set = {strobe_dropped[1], strobe_dropped[0], !ring_running, (state == STATE_EXECUTE) && refuse,
+  assign status_set = {strobe_dropped[1], strobe_dropped[0], !ring_reset_n, (state == STATE_EXECUTE) && refuse,
                        free_list_stall[1], free_list_stall[0]};
   assign status_clear = (execute && write && is_status) ? data[6:1] : '0;
 

@@ -32,12 +32,8 @@ module cps_splitter
   // resets, each released in its own domain and bypassed in test mode
   logic main_reset_released;
   logic ring_reset_released;
-  logic main_reset_ring_released;
-  logic ring_reset_main_released;
   logic main_rst_n;
   logic ring_rst_n;
-  logic main_reset_ring_n;
-  logic ring_reset_main_n;
 
   cps_synchronizer u_main_reset_sync (
     .clk(clk),
@@ -53,31 +49,31 @@ module cps_splitter
     .q(ring_reset_released)
   );
 
-  // each end of the ring handshake also takes the other domain's reset
-  cps_synchronizer u_main_reset_ring_sync (
-    .clk(clk_ring),
-    .rst_n(rst_n),
-    .d(1'b1),
-    .q(main_reset_ring_released)
-  );
-
-  cps_synchronizer u_ring_reset_main_sync (
-    .clk(clk),
-    .rst_n(rst_ring_n),
-    .d(1'b1),
-    .q(ring_reset_main_released)
-  );
-
   assign main_rst_n = test_mode ? rst_n : main_reset_released;
   assign ring_rst_n = test_mode ? rst_ring_n : ring_reset_released;
-  assign main_reset_ring_n = test_mode ? rst_n : main_reset_ring_released;
-  assign ring_reset_main_n = test_mode ? rst_ring_n : ring_reset_main_released;
 
-  logic handshake_rst_n;
-  logic ring_handshake_rst_n;
+  // Each end of the ring handshake samples the other domain's reset as data and clears on its own edges, so that
+  // neither end changes between its edges when the other domain is reset.
+  logic main_reset_ring_n;
+  logic ring_reset_main_n;
 
-  assign handshake_rst_n = main_rst_n && ring_reset_main_n;
-  assign ring_handshake_rst_n = ring_rst_n && main_reset_ring_n;
+  cps_synchronizer #(
+    .RESET_VALUE(1'b1)
+  ) u_main_reset_ring_sync (
+    .clk(clk_ring),
+    .rst_n(ring_rst_n),
+    .d(rst_n),
+    .q(main_reset_ring_n)
+  );
+
+  cps_synchronizer #(
+    .RESET_VALUE(1'b1)
+  ) u_ring_reset_main_sync (
+    .clk(clk),
+    .rst_n(main_rst_n),
+    .d(rst_ring_n),
+    .q(ring_reset_main_n)
+  );
 
   // stall, the OR of the next-state terms; every unit registers its own copy
   logic stall_pieces_a;
@@ -112,13 +108,12 @@ module cps_splitter
   cps_config_ring u_config_ring (
     .clk_ring(clk_ring),
     .ring_rst_n(ring_rst_n),
-    .ring_handshake_rst_n(ring_handshake_rst_n),
+    .main_reset_n(main_reset_ring_n),
     .ring_in(ring_in),
     .ring_load(ring_load),
     .ring_out(ring_out),
     .clk(clk),
     .rst_n(main_rst_n),
-    .handshake_rst_n(handshake_rst_n),
     .ring_reset_n(ring_reset_main_n),
     .idle(idle),
     .free_list_stall({free_list_stall_b, free_list_stall_a}),

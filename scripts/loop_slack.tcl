@@ -9,13 +9,16 @@ read_db $::env(LOOP_ODB)
 if {[info exists ::env(LOOP_SPEF)]} {
     read_spef $::env(LOOP_SPEF)
 } elseif {[info exists ::env(LOOP_GLOBAL_ROUTE)]} {
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    # the flow's own wire estimate at the slow corner (flow/parasitics.tcl)
+    set ::cps_parasitic_corners {default 1.12}
+    source [file join [file dirname [info script]] .. flow parasitics.tcl]
     source $::env(FASTROUTE_TCL)
     source $::env(PRE_GLOBAL_ROUTE_TCL)
     global_route
     estimate_parasitics -global_routing
 } elseif {![info exists ::env(LOOP_NO_WIRES)]} {
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    set ::cps_parasitic_corners {default 1.12}
+    source [file join [file dirname [info script]] .. flow parasitics.tcl]
     estimate_parasitics -placement
 }
 if {[info exists ::env(LOOP_SPEF)] || [info exists ::env(LOOP_TREE)] || [info exists ::env(LOOP_GLOBAL_ROUTE)]} {
@@ -23,24 +26,15 @@ if {[info exists ::env(LOOP_SPEF)] || [info exists ::env(LOOP_TREE)] || [info ex
 }
 read_sdc $::env(LOOP_SDC)
 
-# loop endpoints: the stall copies, the clip hold, and the issue units' allocation state
-set patterns {
-    {^u_intake[./]stall}
-    {^u_outline_store[./].*stall}
-    {^u_outline_store[./].*clip_hold}
-    {^u_clipper[./]stall}
-    {^u_issue_[ab][./](stall|fresh)}
-    {^u_merger_[ab][./]stall}
-    {^u_issue_[ab][./](free|queue_|block_needed|mask|pick)}
+# loop endpoints: the constraints' list of the registers that the pick and the allocation load
+if {![info exists ::loop_register_pattern]} {
+    puts "loop_slack: the constraints define no loop_register_pattern"
+    exit 1
 }
 set endpoints {}
 foreach cell [all_registers -cells] {
-    set name [get_full_name $cell]
-    foreach pattern $patterns {
-        if {[regexp $pattern $name]} {
-            lappend endpoints $cell
-            break
-        }
+    if {[regexp "^(${::loop_register_pattern})\$" [get_full_name $cell]]} {
+        lappend endpoints $cell
     }
 }
 if {[llength $endpoints] < 20} {

@@ -64,21 +64,36 @@ reason = "bits 3:0 of every output word are zero in both the character and the f
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config_ring.answer_toggle", "u_config_ring.request_toggle"]
-reason = "the ring handshake's toggles, each into a two-stage synchronizer of the receiving domain"
+stages = 3
+reason = "the ring handshake's toggles, each into a three-stage synchronizer of the receiving domain, one stage more than the other domain's reset takes, so that a toggle that a reset turns back is never seen before that reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_main_reset_ring_sync.first", "u_main_reset_ring_sync.q", "u_main_reset_sync.first", "u_main_reset_sync.q"]
+to = ["u_main_reset_sync.first", "u_main_reset_sync.q"]
 modes = ["func"]
-reason = "the main reset is asserted asynchronously and released through a synchronizer in each domain"
+reason = "the main reset is asserted asynchronously in the main domain and released through that domain's synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_main_reset_ring_sync.first"]
+modes = ["func"]
+reason = "the ring end of the handshake samples the main reset as data through a two-stage synchronizer of the ring domain, on assertion and on release alike, and clears at its own edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_ring_n"]
-to = ["u_ring_reset_main_sync.first", "u_ring_reset_main_sync.q", "u_ring_reset_sync.first", "u_ring_reset_sync.q"]
+to = ["u_ring_reset_sync.first", "u_ring_reset_sync.q"]
 modes = ["func"]
-reason = "the ring reset is asserted asynchronously and released through a synchronizer in each domain"
+reason = "the ring reset is asserted asynchronously in the ring domain and released through that domain's synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_ring_n"]
+to = ["u_ring_reset_main_sync.first"]
+modes = ["func"]
+reason = "the main end of the handshake samples the ring reset as data through a two-stage synchronizer of the main domain, on assertion and on release alike, and clears at its own edges"
 
 [[crossing]]
 scheme = "qualified"
@@ -88,9 +103,9 @@ reason = "the answer is held in the main domain before its toggle changes, and t
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config_ring.segment"]
+from = ["u_config_ring.request_frame"]
 to = ["u_config_ring.command_frame"]
-reason = "the segment holds the command while busy, and the main domain takes it only after the synchronized request toggle"
+reason = "the ring end copies the command at the edge that changes the request toggle and holds it until the next command, and the main domain takes it only after the synchronized toggle"
 
 # A change of metal only: the ECO is built from the base's spare cells, so every cell of the repaired base, fill
 # included, stays where it is, and the clock tree keeps its sinks, since the spare flops are already on it.

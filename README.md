@@ -58,7 +58,7 @@ table follow.
 | fill-shot loop slack, slow corner, routed | >= 0.5 ns | +0.766 ns | +0.612 ns |
 | fill-shot loop slack, slow corner, global route | >= 0.5 ns | +0.759 ns | +0.756 ns |
 | peak rate | >= 1000 per mille | 1000 | 1000 |
-| non-crossing latency | <= 8 cycles | 6 | 6 |
+| non-crossing latency of a shot that no stall holds | <= 8 cycles | 6 | 6 |
 | static IR drop, fed at 264 points | <= 3% | 0.105% | 0.130% |
 | starting utilization | 53% | 52.9% at the floorplan, 57.4% routed | 52.9%, 59.7% |
 | core | derived at 53% | 2356.80 by 1179.36 um | same |
@@ -76,7 +76,7 @@ table follow.
 | cell area | | 838,536 um2 | 900,764 um2 |
 | power on the workload, typical corner: total; clock, sequential, macro, combinational | | 49.50 mW; 8.45, 16.30, 23.18, 1.57 mW | 62.33 mW; 21.10, 16.47, 23.18, 1.57 mW |
 | hold buffers | | 744 (561 register to register, 140 into SRAM inputs, 43 from input ports) | 1,168 (1,018, 106, 44) |
-| `CLIP_LANES` | 4 to 7, 7 planned | 7, because below 7 lanes three large outlines ahead of a shot put it 9 cycles after acceptance, against the limit of 8 (`runs/01_first_synthesis.rst`) | 7 |
+| `CLIP_LANES` | 4 to 7, 7 planned | 7, because below 7 lanes each outline of more rectangles than lanes holds the intake for a second clip cycle, so a stream of such shots is accepted only every other cycle, below the peak rate of one shot per cycle (sizes in `runs/01_first_synthesis.rst`) | 7 |
 | die area | at most 2,920,000 um2 | 2,911,836 um2 | same |
 
 ### The clock tree
