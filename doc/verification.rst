@@ -68,6 +68,12 @@ two blocks of a pass that held 63, so block 63 stayed free beside the pair, the 
 either way, and the mutant survived sign-off's run. The case that leaves exactly one neighbouring pair free, after a
 drain and again after an allocation, at every place in both passes, catches it.
 
+Sign-off's mutant 20 of the base (the capture enable of ``u_config_ring.command_frame`` inverted) survives: the mutated
+register loads the ring end's copy of the command in every cycle but the one it should, and the copy holds the command
+from the edge that sends its request until the next ``ring_load``, which the ring end takes only after the answer, so
+the register holds the same command whenever the main end reads it. No test can show the difference at the ports. The
+argument is from the RTL and is not proved.
+
 Own checks
 ----------
 
@@ -89,8 +95,17 @@ Own checks
    * - the queue protocol models
      - ``make model``
      - the two patches in ``tests/cases/murphi``
-   * - the loop's worst slack at the slow corner, with the built tree and sign-off's extraction
-     - ``scripts/loop_slack.tcl`` in ``openroad``, run by ``make signoff`` against 0.5 ns
+   * - each end of the ring handshake unchanged between its own edges when the other domain's reset is asserted:
+       ``rst_ring_n`` between ``clk`` edges while the main end holds a command, and ``rst_n`` between ring edges before
+       the answer edge, then a command after each reset (Icarus, kit cell and SRAM models)
+     - ``make reset-crossing`` (``tb/cps_reset_crossing_tb.sv``, in CI)
+     - ``tests/cases/reset_crossing_async_clear.patch`` applied to a copy, whose main end takes the ring reset straight
+       from its port
+   * - the loop's worst register-to-register slack at the slow corner into the constraints' list of loop registers
+       (``loop_register_pattern``), with the built tree and sign-off's extraction, and at global route on the flow's
+       own wire estimate; the worst path from an input port into those registers is printed beside it, since it
+       belongs to the port's budget
+     - ``scripts/loop_slack.tcl`` in ``openroad``, run by ``make signoff`` against 0.5 ns (base) and 0 (ECO)
      - it stops when it finds fewer than 20 loop registers or no timed path
    * - the frozen RTL's workload trace reproduced cycle for cycle by the RTL and by the routed netlist
      - ``scripts/workload_trace.sh check-rtl`` (``make trace``, in CI) and ``check-netlist`` (``make signoff``)
@@ -116,9 +131,10 @@ Own checks
      - ``scripts/check_floorplan.tcl``, in CI and in ``make signoff``
      - ``tests/cases/floorplan_*``
 
-``make selftest`` runs each of these checks on its bad inputs. The Icarus simulation runs on the RTL as Yosys elaborates
-it with its assertions left out, because Icarus does not parse the concurrent assertions in ``cps_fill_issue`` and
-``cps_merger``.
+``make selftest`` runs each of these checks on its bad inputs. The reset crossing test runs without delays, so it shows
+where a reset reaches a register between that register's edges, and leaves metastability and the order in which two
+synchronizers resolve to the stage counts. The Icarus simulation runs on the RTL as Yosys elaborates it with its
+assertions left out, because Icarus does not parse the concurrent assertions in ``cps_fill_issue`` and ``cps_merger``.
 
 The trace holds every output word with the cycle of its transfer and of its first offer, every accepted shot and every
 ring answer of the workload run, counted from the release of the main reset. Both netlist runs add an output delay to every

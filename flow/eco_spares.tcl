@@ -111,10 +111,28 @@ dict for {master insts} $free {
 
 # the free spare of a master nearest to (x, y), taken
 # With clusters named, a spare elsewhere counts 400 um further.
+# Where no spare of the master is left, the nearest size of its function stands in, the next stronger first.
 proc take_spare {master x y {clusters {}}} {
     global free
     if {![dict exists $free $master] || ![llength [dict get $free $master]]} {
-        utl::error FLW 961 "no free spare $master is left"
+        regexp {^(.*)_([0-9]+)$} $master -> stem size
+        set stronger ""
+        set weaker ""
+        dict for {other insts} $free {
+            if {![llength $insts] || ![regexp "^${stem}_(\\d+)\$" $other -> other_size]} continue
+            if {$other_size > $size && ($stronger eq "" || $other_size < [lindex $stronger 0])} {
+                set stronger [list $other_size $other]
+            }
+            if {$other_size < $size && ($weaker eq "" || $other_size > [lindex $weaker 0])} {
+                set weaker [list $other_size $other]
+            }
+        }
+        set stand_in [lindex [expr {$stronger ne "" ? $stronger : $weaker}] 1]
+        if {$stand_in eq ""} {
+            utl::error FLW 961 "no free spare $master is left"
+        }
+        utl::info FLW 959 "no free spare $master is left, a $stand_in stands in"
+        set master $stand_in
     }
     set best {}
     set index 0

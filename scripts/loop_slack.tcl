@@ -42,8 +42,12 @@ if {[llength $endpoints] < 20} {
     exit 1
 }
 
+# The loop runs from register to register. A path from an input port into a loop register belongs to that port's
+# budget and is reported apart.
 set pins [get_pins -of_objects $endpoints -filter "name == D"]
-set path [lindex [find_timing_paths -to $pins -path_delay max -group_path_count 1] 0]
+set macro_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_CLK"]
+set launches [concat [all_registers -clock_pins] $macro_clocks]
+set path [lindex [find_timing_paths -from $launches -to $pins -path_delay max -group_path_count 1] 0]
 if {$path eq ""} {
     puts "loop_slack: no timed path ends at the loop registers"
     exit 1
@@ -51,4 +55,11 @@ if {$path eq ""} {
 set slack [get_property $path slack]
 puts "loop_registers [llength $endpoints]"
 puts "loop_slack_ns [format %.3f $slack]"
-report_checks -to $pins -path_delay max -format full -digits 3
+set port_path [lindex [find_timing_paths -from [all_inputs] -to $pins -path_delay max -group_path_count 1] 0]
+if {$port_path ne ""} {
+    puts "loop_register_port_slack_ns [format %.3f [get_property $port_path slack]]"
+}
+report_checks -from $launches -to $pins -path_delay max -format full -digits 3
+if {$port_path ne ""} {
+    report_checks -from [all_inputs] -to $pins -path_delay max -format full -digits 3
+}

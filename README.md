@@ -218,7 +218,8 @@ in `$PDK_ROOT`. The Murphi models need Rumur (Debian package `rumur`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage, mutants and lock through `signoff`, the RTL workload trace check, the flow through global placement with its checks, and `signoff --early` on the placed database |
+| `make ci` | the test command: bench, coverage, mutants and lock through `signoff`, the RTL workload trace check, the reset crossing test, the flow through global placement with its checks, and `signoff --early` on the placed database |
+| `make reset-crossing` | the event-driven test that neither end of the ring handshake changes between its own edges when the other domain's reset is asserted |
 | `make flow-final` | synthesis to GDS, each stage redone when its inputs' content changes |
 | `make flow-repair` | the post-route repair against sign-off's extraction, as the variant `repair` |
 | `make eco-copy`, `make flow-eco` | the ECO revision's patched sources in `build/eco`, and its layout on the repaired base's spares, as the variant `eco` |
