@@ -181,6 +181,54 @@ foreach register {u_issue_a.stall$_DFF_PN0_ u_issue_b.stall$_DFF_PN0_ u_issue_a.
 }
 set target_x [expr {$x_sum / 4}]
 set target_y [expr {$y_sum / 4}]
+# A function of which the base holds fewer spares, in every size, than the cones need is built from two or three
+# gates of functions that it holds. Each part names the original cell's pin or an inner net (@n) on its pins.
+set splits {
+    sg13g2_xnor2_1 {{sg13g2_xor2_1 {A A B B X @0}} {sg13g2_inv_1 {A @0 Y Y}}}
+    sg13g2_nand4_1 {{sg13g2_nand2_1 {A A B B Y @0}} {sg13g2_nand2_1 {A C B D Y @1}} {sg13g2_or2_1 {A @0 B @1 X Y}}}
+    sg13g2_nand3b_1 {{sg13g2_inv_1 {A A_N Y @0}} {sg13g2_nand3_1 {A @0 B B C C Y Y}}}
+}
+proc spares_of {function} {
+    global free
+    set count 0
+    dict for {master insts} $free {
+        if {[regsub {_[0-9]+$} $master {}] eq $function} {
+            incr count [llength $insts]
+        }
+    }
+    return $count
+}
+set demand [dict create]
+foreach cell $cone_cells {
+    dict incr demand [regsub {_[0-9]+$} [lindex $cell 1] {}]
+}
+set split_cells {}
+foreach cell $cone_cells {
+    lassign $cell name master pins
+    set function [regsub {_[0-9]+$} $master {}]
+    if {![dict exists $splits $master] || [dict get $demand $function] <= [spares_of $function]} {
+        lappend split_cells $cell
+        continue
+    }
+    dict incr demand $function -1
+    set index 0
+    foreach part [dict get $splits $master] {
+        lassign $part part_master part_pins
+        set part_keys {}
+        foreach {pin source} $part_pins {
+            if {[string index $source 0] eq "@"} {
+                lappend part_keys $pin "${name}_[string range $source 1 end]"
+            } else {
+                lappend part_keys $pin [dict get $pins $source]
+            }
+        }
+        lappend split_cells [list "${name}_$index" $part_master $part_keys]
+        incr index
+    }
+    utl::info FLW 958 "$name ($master) is built from [llength [dict get $splits $master]] spare gates"
+}
+set cone_cells $split_cells
+
 # The registers read by the most cone gates take the stronger spare flops.
 set readers_of [dict create]
 foreach input $cone_inputs {
