@@ -109,46 +109,47 @@ dict for {master insts} $free {
     utl::info FLW 960 "[llength $insts] free spares of $master"
 }
 
-# the free spare of a master nearest to (x, y), taken
-# With clusters named, a spare elsewhere counts 400 um further.
-# Where no spare of the master is left, the nearest size of its function stands in, the next stronger first.
+# the free spare of a master nearest to (x, y), taken, or another size of its function where none is left
+# With clusters named, a spare elsewhere counts 400 um further, and a cone cell takes any size of its function, so
+# the cones stay in their block while it holds a spare of the function: another size counts 40 um further, and for
+# an inverter a nand2 whose inputs are joined 60 um further.
 proc take_spare {master x y {clusters {}}} {
     global free
-    if {![dict exists $free $master] || ![llength [dict get $free $master]]} {
-        regexp {^(.*)_([0-9]+)$} $master -> stem size
-        set stronger ""
-        set weaker ""
-        dict for {other insts} $free {
-            if {![llength $insts] || ![regexp "^${stem}_(\\d+)\$" $other -> other_size]} continue
-            if {$other_size > $size && ($stronger eq "" || $other_size < [lindex $stronger 0])} {
-                set stronger [list $other_size $other]
-            }
-            if {$other_size < $size && ($weaker eq "" || $other_size > [lindex $weaker 0])} {
-                set weaker [list $other_size $other]
-            }
-        }
-        set stand_in [lindex [expr {$stronger ne "" ? $stronger : $weaker}] 1]
-        if {$stand_in eq ""} {
-            utl::error FLW 961 "no free spare $master is left"
-        }
-        utl::info FLW 959 "no free spare $master is left, a $stand_in stands in"
-        set master $stand_in
-    }
+    set function [regsub {_[0-9]+$} $master {}]
+    set any_size [expr {[llength $clusters] || ![dict exists $free $master] || ![llength [dict get $free $master]]}]
     set best {}
-    set index 0
-    foreach inst [dict get $free $master] {
-        lassign [center $inst] sx sy
-        set cost [distance_xy $sx $sy $x $y]
-        if {[llength $clusters] && [[odb::dbStringProperty_find $inst spare] getValue] ni $clusters} {
-            incr cost [ord::microns_to_dbu 400]
+    dict for {candidate insts} $free {
+        set candidate_function [regsub {_[0-9]+$} $candidate {}]
+        if {$candidate eq $master} {
+            set extra 0
+        } elseif {$any_size && $candidate_function eq $function} {
+            set extra 40
+        } elseif {[llength $clusters] && $function eq "sg13g2_inv" && $candidate_function eq "sg13g2_nand2"} {
+            set extra 60
+        } else {
+            continue
         }
-        if {$best eq "" || $cost < [lindex $best 0]} {
-            set best [list $cost $index $inst]
+        set index 0
+        foreach inst $insts {
+            lassign [center $inst] sx sy
+            set cost [expr {[distance_xy $sx $sy $x $y] + [ord::microns_to_dbu $extra]}]
+            if {[llength $clusters] && [[odb::dbStringProperty_find $inst spare] getValue] ni $clusters} {
+                incr cost [ord::microns_to_dbu 400]
+            }
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $candidate $index $inst]
+            }
+            incr index
         }
-        incr index
     }
-    lassign $best cost index inst
-    dict set free $master [lreplace [dict get $free $master] $index $index]
+    if {$best eq ""} {
+        utl::error FLW 961 "no free spare of the function of $master is left"
+    }
+    lassign $best cost candidate index inst
+    if {$candidate ne $master} {
+        utl::info FLW 959 "a spare $candidate stands in for $master"
+    }
+    dict set free $candidate [lreplace [dict get $free $candidate] $index $index]
     $inst setDoNotTouch 0
     return $inst
 }
@@ -186,7 +187,7 @@ set target_y [expr {$y_sum / 4}]
 set splits {
     sg13g2_xnor2_1 {{sg13g2_xor2_1 {A A B B X @0}} {sg13g2_inv_1 {A @0 Y Y}}}
     sg13g2_nand4_1 {{sg13g2_nand2_1 {A A B B Y @0}} {sg13g2_nand2_1 {A C B D Y @1}} {sg13g2_or2_1 {A @0 B @1 X Y}}}
-    sg13g2_nand3b_1 {{sg13g2_inv_1 {A A_N Y @0}} {sg13g2_nand3_1 {A @0 B B C C Y Y}}}
+    sg13g2_nand3b_1 {{sg13g2_nand2_1 {A B B C Y @0}} {sg13g2_or2_1 {A A_N B @0 X Y}}}
 }
 proc spares_of {function} {
     global free
@@ -494,6 +495,9 @@ foreach entry $order {
     lappend used_spares $inst
     foreach {pin key} $pins {
         rewire [$inst findITerm $pin] [dict get $nets $key]
+    }
+    if {[string match sg13g2_inv_* $master] && [string match sg13g2_nand2_* [[$inst getMaster] getName]]} {
+        rewire [$inst findITerm B] [dict get $nets [dict get $pins A]]
     }
     set cell_spare($name) $inst
 }
