@@ -123,10 +123,11 @@ Own checks
    * - every held edge of the ECO revision followed by a busy cycle without ``u_clipper.o_valid`` (SBY, abc pdr)
      - ``make prove-eco``
      - its task ``release_case``, which claims that the main reset is never released
-   * - a block of each pass always free and block 63 never allocated in the ECO revision (SBY, yices and abc pdr)
+   * - a block of each pass always free and block 63 never allocated in the ECO revision (SBY, smtbmc z3 and abc pdr
+       with aigsmt z3)
      - ``make prove-eco``
-     - its tasks ``full_case``, ``step_case`` and ``top_case``, which claim that all 64 blocks stay free, that no queue
-       takes a second block and that no piece reaches the mask
+     - its tasks ``full_case`` and ``step_case``, which claim that all 64 blocks stay free and that no queue takes a
+       second block; ``top_case``, which claims that no piece reaches the mask, times out (a listed miss)
    * - utilization at the floorplan within 1.5 points of 53%
      - ``scripts/check_floorplan.tcl``, in CI and in ``make signoff``
      - ``tests/cases/floorplan_*``
@@ -247,15 +248,21 @@ in the ECO revision, for the reasons below, so no run can catch them.
 is followed by a cycle in which the intake, P or a merger is busy, which makes mutant 100 equivalent. The SRAM read
 data are free inputs in the proof.
 
-The same target proves the claim that a block of each pass always stays free, on which mutants 22, 104 and 102 rest,
+The same target proves the claim that a block of each pass always stays free, on which mutants 23, 104 and 102 rest,
 with the tasks of ``formal/eco_survivors/free_blocks.sby``. They run on one issue unit with free inputs and prove by
-induction of depth 1 with yices. A checker bound into ``cps_fill_issue`` follows the owner of every block, its distance
-from the head of its queue and the length of every queue. It counts free blocks in eight groups of eight and queued
-blocks in four groups of four queues, so that no induction step compares two 64-bit sums. The proof shows that
-``used_blocks`` matches the free map, that every queue is a chain of blocks that it alone owns, that at most 63 blocks
-are in use and that block 63 never leaves the free map. Each structure invariant is proved from all of them in the
-cycle before, one at a time and for a block, a pair of blocks or a queue that the solver picks, and four of them
-follow from the others in the same cycle. The unit proof assumes that the targets of a character hold while its pass
-stalls, that its three directions go to different queues and that the merger reads only a queue that is not empty.
-The task ``top`` proves these three facts with abc pdr on the whole splitter for both passes. The tasks
-``full_case``, ``step_case`` and ``top_case`` must fail, and they do.
+induction of depth 1 with smtbmc z3, each task in an sby of its own (the longest, ``ends``, took 41 min). A checker
+bound into ``cps_fill_issue`` follows the owner of every block, its distance from the head of its queue and the length
+of every queue. It counts free blocks in eight groups of eight and queued blocks in four groups of four queues, so that
+no induction step compares two 64-bit sums. The proof shows that ``used_blocks`` matches the free map, that every queue
+is a chain of blocks that it alone owns, that at most 63 blocks are in use and that block 63 never leaves the free map.
+Each structure invariant is proved from all of them in the cycle before, one at a time and for a block, a pair of blocks
+or a queue that the solver picks, and four of them follow from the others in the same cycle. The unit proof assumes that
+the targets of a character hold while its pass stalls, that its three directions go to different queues and that the
+merger reads only a queue that is not empty. The task ``top`` proves these three facts with abc pdr on the whole
+splitter for both passes, with its traces replayed on z3. The tasks ``full_case`` and ``step_case`` must fail, and they
+do. ``top_case``, which claims that no piece ever reaches a mask and must fail to show that ``top`` reaches states where
+pieces arrive, no longer fails since the reset crossing mend lengthened the ring handshake. With its clocks, resets,
+ring frame and shot valid driven along one run (``TOP_CASE`` in ``eco_survivors.sv``) a bounded check on z3 finds no
+piece at a mask up to step 128 and does not finish step 129 within its 1,800 s, while a simulation of the same inputs
+shows the mask loading. So the proof of ``top`` is not shown to be reached by pieces on the current RTL, and ``make
+prove-eco`` fails on that task.

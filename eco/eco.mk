@@ -18,10 +18,14 @@ eco-copy:
 	    fi; \
 	done
 
-PROOF_JOBS ?= 3
+PROOF_JOBS ?= 6
 
 # sby fails unless every proof task proves and every case task fails, and a task past its timeout fails
+# Every free block task runs in a separate sby, longest first, so that its timeout counts its own run and not the
+# wait for a job slot.
 prove-eco: eco-copy
 	rm -rf build/eco_survivors
 	cd formal/eco_survivors && sby --prefix ../../build/eco_survivors/run eco_survivors.sby hold release_case
-	cd formal/eco_survivors && sby -j $(PROOF_JOBS) --prefix ../../build/eco_survivors/free free_blocks.sby
+	cd formal/eco_survivors && tasks="$$(sby --dumptasks free_blocks.sby)" && [ -n "$$tasks" ] \
+	    && printf '%s\n' $$tasks | xargs -P $(PROOF_JOBS) -I {} sby -j 1 --prefix ../../build/eco_survivors/free \
+	    free_blocks.sby {}
