@@ -48,3 +48,7 @@ R16,dec1edc (run 16's databases),make release: signoff run --release on both; ba
 18,ee8e6c2 (clean clone),make signoff: base SIGNOFF PASS; every own check passes; release 1.2's tree,0.102,0,0.023,0,0,838536,0.766 (routed); 0.759 (global route),18_release.rst
 18-eco,ee8e6c2 (clean clone),make signoff: ECO as a change of metal only; SIGNOFF PASS; every own check passes,0.102,0,0.022,0,0,838536,0.500,18_release.rst
 R18,ee8e6c2 (run 18's databases),make release: signoff run --release on both; base and ECO SIGNOFF PASS,,,,,,,,18_release.rst
+19-a,8a4a634 (clean clone),synthesis to post-route repair; ECO stage stopped (FLW-961: no spare inv_2),,,,0,,,0.322 (routed before repair); 0.503 (global route),19_reset_crossing.rst
+19-b,da40ced (same folder),ECO on spares with two- and three-gate forms; sign-off stopped: ECO setup -1.135 ns through far spares; base IR feed points off the moved stripes,,,,,,,,19_reset_crossing.rst
+19,f731b68 (19-a's stages; ECO again),make signoff: base SIGNOFF FAIL on the die-area goal alone (2925568 um2 against 2920000); every own check passes,0.055,0,0.033,0,0,842996,0.547 (routed); 0.503 (global route),19_reset_crossing.rst
+19-eco,f731b68,make signoff: ECO as a change of metal only; SIGNOFF FAIL on the die-area goal alone,0.056,0,0.032,0,0,842996,0.208,19_reset_crossing.rst
