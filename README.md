@@ -157,7 +157,8 @@ The reset crossing mend changes the RTL after both freezes, for the failing case
 and the test that shows them (`make reset-crossing`). It reproduces the frozen workload trace cycle for cycle on the RTL
 and on both routed netlists, and both revisions were built again from synthesis (run 19). The new synthesis renames
 the cells that `flow/spares.tcl` had sized by name, so those sizes are gone (row D6), and the ECO stage builds the
-resynthesized cones from the block's spares with other sizes and two- or three-gate forms where needed.
+resynthesized cones from the block's spares with other sizes and two- or three-gate forms where needed. The mend
+changes what the handshake does under a reset, so `u_config_ring` is not proved equal to its frozen version.
 
 ## ECO revision
 
