@@ -266,6 +266,9 @@ and sign-off's recorded figures (`runs/signoff.csv`).
 
 ## Known weaknesses
 
+- The die area of run 19 is 2,925,568 um2 against at most 2,920,000 um2 (`signoff/pending`): the floorplan sizes
+  the core from the cell area at 53% utilization, so the 50 flops of the reset crossing mend grew the outline past the
+  one frozen with the RTL. The next full run is to hold the frozen outline (about 53.1% utilization). One attempt.
 - The metal-only ECO's room is set by the base: in run 19 its worst wait path keeps +0.208 ns of loop slack routed
   over the full list of loop registers (run 18: +0.500 ns on a shorter list) and its setup slack (+0.056 ns) is the
   base's own. A larger ECO on the same spares would need the base to keep more room behind the entry gates, which
@@ -275,21 +278,21 @@ and sign-off's recorded figures (`runs/signoff.csv`).
   `u_merger_a.strobe_in_slot[1]`) keeps +0.400 ns, inside that port's budget, and is not counted as loop.
 - The base's timing closure leans on a scripted last step: the post-route repair bypasses series buffers and sizes
   cells on paths that `repair_timing` leaves short (it made no move on a clock gate's enable from `pass_a_ready`,
-  RSZ-0075). In run 18 it bypassed no buffer, sized none on short paths, and turned 364 `buf_1` on far loads into
-  `buf_2`.
+  RSZ-0075). In run 19 it bypassed no buffer, sized none on short paths, and turned 325 `buf_1` on far loads into
+  `buf_2` (run 18: 364).
 - The ECO trial at the tree stage (`make flow-eco-trial`) read plan D's worst ECO path 0.4 ns worse than sign-off's
   extraction of the routed ECO, and run 13's trial at global route read one 0.9 ns better: trials rank plans, they do
   not predict the routed slack.
 - The ECO stage can use only the spares that the base holds. Cells of the ECO keep their spare names
   (`spare_counters_015_sdfrbpq_1` holds a counter bit), which equivalence matches to the RTL by function. The
-  resynthesized ECO cones of release 1.3 ask for functions of which the block holds too few spares (19 xnor2 against
+  resynthesized ECO cones of run 19 ask for functions of which the block holds too few spares (19 xnor2 against
   16, two nand4 and one nand3b against none) and for more inverters than the counters' block holds, so the ECO stage
   builds those from two or three spare gates and takes other sizes of a function, or a nand2 with joined inputs for an
   inverter, before it leaves the block (`flow/eco_spares.tcl`, FLW-958 and FLW-959). A larger change would outrun the
   block.
 - Sign-off's IR feed points (`[power]` in both configurations) are written by `scripts/feed_points.py` from a final
   DEF and committed. A change that resizes the core moves the east stripes, and the feed points must be written again
-  (release 1.3 did so from run 19).
+  (they were written again from run 19).
 - Base mutant 20 (the capture enable of `u_config_ring.command_frame` inverted) survives sign-off's mutant run. The
   ring end's copy of the command is held from its request until the next `ring_load`, so the register holds the same
   command whenever it is read; the argument is from the RTL and is not proved (verification chapter).
@@ -309,10 +312,11 @@ and sign-off's recorded figures (`runs/signoff.csv`).
   needs it judged again (integration notes, Supply feed points).
 - Release 1.2's tree misses targets, which stay open (run records 17 to 19):
   - Register skew is 0.771 ns at the slow corner in run 19 against 0.30 ns (run 18: 0.707 ns, 0.606 ns without the
-    two intended offsets, and the ungated registers alone spread 0.52 ns). The tree is balanced by stage count on the placement estimate, where it
-    read 0.355 ns before the offsets; routing spreads the upper tree's long nets, whose wires detour round the macro
-    rows. Two attempts were made (the balanced tree, trial A, and a sizing trim, trial B, dropped for its power and
-    the loop); a trim against arrivals read at global route or on the extraction is the next, not yet tried.
+    two intended offsets, and the ungated registers alone spread 0.52 ns). The tree is balanced by stage count on the
+    placement estimate, where it read 0.355 ns before the offsets; routing spreads the upper tree's long nets, whose
+    wires detour round the macro rows. Two attempts were made (the balanced tree, trial A, and a sizing trim, trial B,
+    dropped for its power and the loop); a trim against arrivals read at global route or on the extraction is the
+    next, not yet tried.
   - Hold at the fast corner was +0.023 ns in run 18 against release 1.1's +0.026 ns; run 19 reads +0.033 ns with 649
     hold buffers, but the post-route repair works to a hold margin, not to a figure.
   - Clock pins far from their leaf driver: in run 18 one register pin at 156 um against 150 um; in run 19 nine clock
