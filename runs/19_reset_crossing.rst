@@ -45,8 +45,18 @@ locked 2,920,000 um2 (0.19% over): the floorplan sizes the core from the synthes
 (52.9% measured at the floorplan), and the mend added 50 flops, the ring end's 48-bit command copy and a third stage in
 each toggle synchronizer, so the core grew from 2356.80 by 1179.36 um to 2360.64 by 1183.14 um. The outline was frozen
 with the RTL, so the floorplan should have held it; the next full run fixes the core at the frozen outline (about 53.1%
-utilization, inside the floorplan check's 1.5 points). The miss stands in ``signoff/pending``. A run of the goals check
-with that row (``--only lock,goals``) marks the item ``open``; no whole run was made with it.
+utilization, inside the floorplan check's 1.5 points). The miss stands in ``signoff/pending``.
+
+With that row, both configurations were run once more in full, without ``--record``, at commit 90339b1 (out
+``build/signoff/full_open`` and ``eco_open``)::
+
+    SIGNOFF FAIL cps_splitter (not signed off): 28 passed; failed: record; open: goals
+    SIGNOFF FAIL cps_splitter-eco (not signed off): 29 passed; failed: record; open: goals
+          fail excepted_endpoints: 2190, recorded as 2242 (within 0.02)
+
+The goals check is open on the row alone. The record check failed because that checkout's ``runs/signoff.csv`` still
+held run 18's figures (run 19's ``--record`` output had not been committed there); the committed file now holds run
+19's, with 2190 excepted endpoints for both revisions, but no run has compared against it.
 
 The own checks of both revisions all pass (``make signoff``'s step summary; ``make`` then exits with an error because
 the two sign-off steps fail)::
@@ -163,7 +173,6 @@ is printed beside it.
 What was not checked
 --------------------
 
-- No whole sign-off run was made with the die-area row in ``signoff/pending``.
 - The release bars (``make release``) were not run on run 19, since it is not signed off.
 - The base's stages were built in ``/work/r19`` and copied to ``/work/r19eco`` for the last ECO stage and the sign-off;
   the stages' stamps are hashes of their inputs' content, and ``make`` found each one up to date there.

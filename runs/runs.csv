@@ -52,3 +52,4 @@ R18,ee8e6c2 (run 18's databases),make release: signoff run --release on both; ba
 19-b,da40ced (same folder),ECO on spares with two- and three-gate forms; sign-off stopped: ECO setup -1.135 ns through far spares; base IR feed points off the moved stripes,,,,,,,,19_reset_crossing.rst
 19,f731b68 (19-a's stages; ECO again),make signoff: base SIGNOFF FAIL on the die-area goal alone (2925568 um2 against 2920000); every own check passes,0.055,0,0.033,0,0,842996,0.547 (routed); 0.503 (global route),19_reset_crossing.rst
 19-eco,f731b68,make signoff: ECO as a change of metal only; SIGNOFF FAIL on the die-area goal alone,0.056,0,0.032,0,0,842996,0.208,19_reset_crossing.rst
+19-open,90339b1 (run 19's databases),signoff run of both without --record with the die-area row pending: goals open; record failed against run 18's recorded figures (excepted_endpoints 2190 against 2242),,,,,,,,19_reset_crossing.rst

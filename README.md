@@ -17,8 +17,9 @@ SIGNOFF_FLAGS=--record` ran at that commit beside the locked limits and testbenc
 from inputs of the same content (record `runs/19_reset_crossing.rst`), passes every check of both revisions but one
 goal: the die area is 2,925,568 um2 against at most 2,920,000 um2, because the floorplan sizes the core from the cell
 area and the mend added 50 flops, so the outline grew past the one frozen with the RTL. Sign-off's verdict is SIGNOFF
-FAIL on `goals` alone for both revisions; the miss now stands in `signoff/pending`, whose row a run of the goals check
-marks open (no whole run was made with it). Every own check of both revisions passes, among them the loop slack (+0.547
+FAIL on `goals` alone for both revisions; the miss now stands in `signoff/pending`, and a whole run of each
+configuration with that row gives `open` on the goals check (its record check then compared against run 18's recorded
+figures and failed on one, see the record). Every own check of both revisions passes, among them the loop slack (+0.547
 ns routed and +0.503 ns at global route for the base, +0.208 ns for the ECO) and the workload trace on both routed
 netlists. Release 1.2 remains the last signed-off release; its RTL has the reset crossing faults of rows D1 to D4.
 
