@@ -40,8 +40,10 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
-export CORE_UTILIZATION_TARGET = 53
-export CORE_ASPECT_RATIO_TARGET = 2.0
+# The core is the outline frozen with the RTL of run 10, sized then at 53% utilization and 2:1. It stays fixed when
+# the netlist changes, since the limits hold the die to that outline.
+export CORE_WIDTH = 2356.80
+export CORE_HEIGHT = 1179.36
 export CORE_MARGIN = 17.5
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl

@@ -1,4 +1,4 @@
-# The core is sized from the synthesized netlist at the target utilization and a 2:1 rectangle. Cells count
+# The core is the frozen outline of config.mk. Its utilization is reported from the synthesized netlist. Cells count
 # without the ABC buffers that the floorplan removes, and a tie cell counts once for each pin that it drives,
 # since the floorplan gives every tied pin a tie cell of its own. Flops count at the area of their scan twins,
 # which replace them right after the floorplan (scan_replace.tcl). Macros count in full.
@@ -39,17 +39,19 @@ if {$macro_area == 0.0} {
     utl::error FLW 901 "no macros in the netlist"
 }
 
-# core size on the site grid
+# site grid
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
     if {$site ne "NULL"} break
 }
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION_TARGET)}]
-set core_width [expr {sqrt($core_area * $::env(CORE_ASPECT_RATIO_TARGET))}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
+    || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+    utl::error FLW 904 "core $core_width x $core_height um is not on the site grid"
+}
 
 # Margins are whole sites and rows, so that the core starts on the routing grid that tracks.tcl draws from the
 # die origin.
