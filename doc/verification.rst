@@ -127,7 +127,7 @@ Own checks
        with aigsmt z3)
      - ``make prove-eco``
      - its tasks ``full_case`` and ``step_case``, which claim that all 64 blocks stay free and that no queue takes a
-       second block; ``top_case``, which claims that no piece reaches the mask, times out (a listed miss)
+       second block, and ``top_case``, which claims that no piece reaches the mask
    * - utilization at the floorplan within 1.5 points of 53%
      - ``scripts/check_floorplan.tcl``, in CI and in ``make signoff``
      - ``tests/cases/floorplan_*``
@@ -250,7 +250,8 @@ data are free inputs in the proof.
 
 The same target proves the claim that a block of each pass always stays free, on which mutants 23, 104 and 102 rest,
 with the tasks of ``formal/eco_survivors/free_blocks.sby``. They run on one issue unit with free inputs and prove by
-induction of depth 1 with smtbmc z3, each task in an sby of its own (the longest, ``ends``, took 41 min). A checker
+induction of depth 1 with smtbmc z3, each task in an sby of its own. The whole ``make prove-eco`` took 1,538 s at six
+jobs on the current RTL, and the longest task, ``ends``, 24 min of it. A checker
 bound into ``cps_fill_issue`` follows the owner of every block, its distance from the head of its queue and the length
 of every queue. It counts free blocks in eight groups of eight and queued blocks in four groups of four queues, so that
 no induction step compares two 64-bit sums. The proof shows that ``used_blocks`` matches the free map, that every queue
@@ -260,9 +261,8 @@ or a queue that the solver picks, and four of them follow from the others in the
 the targets of a character hold while its pass stalls, that its three directions go to different queues and that the
 merger reads only a queue that is not empty. The task ``top`` proves these three facts with abc pdr on the whole
 splitter for both passes, with its traces replayed on z3. The tasks ``full_case`` and ``step_case`` must fail, and they
-do. ``top_case``, which claims that no piece ever reaches a mask and must fail to show that ``top`` reaches states where
-pieces arrive, no longer fails since the reset crossing mend lengthened the ring handshake. With its clocks, resets,
-ring frame and shot valid driven along one run (``TOP_CASE`` in ``eco_survivors.sv``) a bounded check on z3 finds no
-piece at a mask up to step 128 and does not finish step 129 within its 1,800 s, while a simulation of the same inputs
-shows the mask loading. So the proof of ``top`` is not shown to be reached by pieces on the current RTL, and ``make
-prove-eco`` fails on that task.
+do. ``top_case`` claims that no piece ever reaches a mask, and it must fail to show that ``top`` reaches states where
+pieces arrive. Its clocks, resets, ring frame and shot valid are driven along one run (``TOP_CASE`` in
+``eco_survivors.sv``), in which the ring handshake with its three-stage synchronizers takes the first pieces to a mask
+at step 129. A bounded check with abc bmc3 finds that trace in about a second, and sby replays it on z3 before it
+reports the failure (10 min in all). smtbmc with z3 alone did not finish step 129 within 1,800 s.

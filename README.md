@@ -251,7 +251,7 @@ in `$PDK_ROOT`. The Murphi models need Rumur (Debian package `rumur`).
 | `make flow-repair` | the post-route repair against sign-off's extraction, as the variant `repair` |
 | `make eco-copy`, `make flow-eco` | the ECO revision's patched sources in `build/eco`, and its layout on the repaired base's spares, as the variant `eco` |
 | `make flow-eco-trial` | the ECO on an unrouted base database (`ECO_TRIAL_ODB`, by default the tree's), globally routed and timed on the router's estimates |
-| `make prove-eco` | the SBY proofs that mutant 100 of the ECO revision changes no output and that a block of each pass always stays free (smtbmc z3, and abc pdr with aigsmt z3; it fails on `top_case`, see Known weaknesses) |
+| `make prove-eco` | the SBY proofs that mutant 100 of the ECO revision changes no output and that a block of each pass always stays free (smtbmc z3 and abc pdr with aigsmt z3; the witness `top_case` by abc bmc3 with its trace replayed on z3) |
 | `make signoff` | both revisions from a clean checkout to GDS, both `signoff run`s side by side (`SIGNOFF_FLAGS=--record` records them), and the project's own checks on each: scan shift, four-state reset, clock tree and its record, TopMetal2, utilization, loop slack (for the base also at global route), netlist trace and views |
 | `make release` | `signoff run --release` on both revisions, which sign-off takes only in a run of its own |
 | `make checks REVISION=eco` | one revision's own checks alone |
@@ -303,11 +303,6 @@ and sign-off's recorded figures (`runs/signoff.csv`).
   changes what its ports show (23 is run 18's mutant 22 under a new number, and 20 is the base's survivor). Mutant 100
   is proved equivalent (`make prove-eco`). Mutants 23, 102 and 104 rest on the ECO's rule that a block of each pass
   always stays free, so that block 63 is never allocated, which `make prove-eco` proves on z3 (verification chapter).
-- `make prove-eco` fails on one task: `top_case`, which must fail to show that the whole-splitter proof `top` reaches
-  states where pieces arrive, no longer fails since the reset crossing mend lengthened the ring handshake. Guided along
-  one run, a bounded check on z3 finds no piece at a mask up to step 128 and does not finish step 129 in 1,800 s. The
-  unit tasks of the free-block claim now pass on smtbmc z3 and `top` on abc pdr with aigsmt z3 (verification
-  chapter); the last whole `make prove-eco` ran before `top_case` was guided.
 - The SRAMs are black boxes to DRC and LVS, which use the kit's views.
 - The IR drop is judged for an assumed chip grid (a TopMetal2 strap per rail every 151.2 um). A sparser chip grid
   needs it judged again (integration notes, Supply feed points).
