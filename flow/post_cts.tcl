@@ -97,9 +97,15 @@ if {[tcl::mathfunc::min {*}$leads] < 0.5} {
         [tcl::mathfunc::min {*}$leads]]
 }
 
+# The repair here meets the loop margin and no more, on the placement estimate, and global route has read the loop
+# 0.37 ns lower (run 20: 0.700 ns here, 0.331 ns there). So the tree stage repairs the loop registers against 0.3 ns
+# more, and the constraints are read again for the stages that follow.
+set_clock_uncertainty -setup 1.2 [get_pins -of_objects [get_cells -regexp $::loop_register_pattern] -filter "name == CLK"]
+
 # setup and hold at both corners, then legal placement
 repair_timing_helper
 detailed_placement
+read_sdc $::env(PROJECT_SDC)
 check_placement -verbose
 report_tns
 report_wns
