@@ -112,6 +112,11 @@ set_input_delay {*}$main -max $shot_budget $shot_inputs
 set_input_delay {*}$main -min 0.0 $shot_inputs
 set_output_delay {*}$main -max $shot_budget [get_ports shot_ready]
 set_output_delay {*}$main -min 0.0 [get_ports shot_ready]
+# shot_ready leaves through the intake's entry gate, so the flow gives it the entry margin too (run 20: that gate
+# drove 555 um to the port's buffer, and the ECO's wait missed the port by 1.29 ns).
+if {$sdc_mode eq "flow" && [llength $entry_pins] && $entry_margin > 0} {
+    set_output_delay {*}$main -max [expr {$shot_budget + $entry_margin}] [get_ports shot_ready]
+}
 
 # clk, sequencer interface on the east edge
 set pass_inputs [get_ports {pass_a_ready pass_a_progress_* pass_b_ready pass_b_progress_*}]

@@ -50,7 +50,7 @@ set core_width $::env(CORE_WIDTH)
 set core_height $::env(CORE_HEIGHT)
 if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
     || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
-    utl::error FLW 904 "core $core_width x $core_height um is not on the site grid"
+    utl::error FLW 918 "core $core_width x $core_height um is not on the site grid"
 }
 
 # Margins are whole sites and rows, so that the core starts on the routing grid that tracks.tcl draws from the

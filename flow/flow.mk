@@ -18,7 +18,8 @@ FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl 
     flow/macros.tcl flow/pdn.tcl
 FLOW_GLOBAL_PLACE_INPUTS = flow/config.mk flow/parasitics.tcl flow/pins.tcl flow/scan_chains.tcl flow/spares.tcl
 FLOW_DETAIL_PLACE_INPUTS = flow/config.mk flow/place_repair.tcl flow/connect.tcl
-FLOW_CTS_INPUTS = flow/config.mk flow/clock_hub.tcl flow/clock_tree.tcl flow/clock_sram.tcl flow/post_cts.tcl
+FLOW_CTS_INPUTS = flow/config.mk flow/clock_hub.tcl flow/clock_tree.tcl flow/clock_sram.tcl flow/post_cts.tcl \
+    flow/buffer_chains.tcl
 FLOW_GLOBAL_ROUTE_INPUTS = flow/config.mk flow/route_layers.tcl
 FLOW_DETAIL_ROUTE_INPUTS = flow/config.mk
 FLOW_FINAL_INPUTS = flow/config.mk
@@ -79,8 +80,8 @@ $(eval $(call flow_stage,final,detail-route,$(FLOW_FINAL_INPUTS) scripts/gds_fix
 # last misses are fixed on the wires that sign-off times, and routes again only the nets that it touched.
 FLOW_REPAIR_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cps_splitter/repair
 FLOW_REPAIR_EXTRACTION = $(FLOW_WORK)/repair_extraction
-FLOW_REPAIR_INPUTS = flow/config.mk flow/repair.tcl constraints/cps_splitter.sdc constraints/cps_splitter_flow.sdc \
-    scripts/gds_fixed_dates.py
+FLOW_REPAIR_INPUTS = flow/config.mk flow/repair.tcl flow/buffer_chains.tcl constraints/cps_splitter.sdc \
+    constraints/cps_splitter_flow.sdc scripts/gds_fixed_dates.py
 
 .PHONY: flow-repair
 flow-repair: flow-final

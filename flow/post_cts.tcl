@@ -104,6 +104,7 @@ set_clock_uncertainty -setup 1.2 [get_pins -of_objects [get_cells -regexp $::loo
 
 # setup and hold at both corners, then legal placement
 repair_timing_helper
+source [file join [file dirname [info script]] buffer_chains.tcl]
 detailed_placement
 read_sdc $::env(PROJECT_SDC)
 check_placement -verbose

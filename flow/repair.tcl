@@ -152,6 +152,7 @@ if {[llength $entry_pins]} {
         -filter "name == GATE"]
     set_max_delay [get_property [get_clocks clk] period] -through $entry_pins \
         -to [concat [all_registers -data_pins] $clock_gate_pins]
+    set_output_delay {*}$::main -max $::shot_budget [get_ports shot_ready]
 }
 report_worst_slack -max -digits 3
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -max_passes 10
@@ -160,7 +161,8 @@ report_worst_slack -max -digits 3
 # On a path still short, a buffer whose only load is the next buffer of the path is pure delay: the repairs at global
 # route had put two in series in front of that clock gate (0.25 ns). The first of such a pair goes, and the net that
 # now reaches the second is routed again below.
-set merged_nets {}
+source [file join [file dirname [info script]] buffer_chains.tcl]
+set merged_nets $::joined_nets
 set short_paths {}
 foreach path [find_timing_paths -path_delay max -group_path_count 20 -slack_max 0.02] {
     set cells {}
@@ -235,12 +237,12 @@ for {set round 0} {$round < 5} {incr round} {
             set original [[$inst getMaster] getName]
             set larger [larger_master [$inst getMaster]]
             if {$larger eq ""} continue
-            set before [endpoint_slack $endpoint]
+            set slack_before [endpoint_slack $endpoint]
             set worst_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
             replace_cell [$inst getName] $larger
             set after [endpoint_slack $endpoint]
-            if {$after > $before + 0.002 && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $worst_before - 0.0005} {
-                utl::info FLW 967 "[$inst getName] $original becomes $larger: [format %.3f $before] to\
+            if {$after > $slack_before + 0.002 && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $worst_before - 0.0005} {
+                utl::info FLW 967 "[$inst getName] $original becomes $larger: [format %.3f $slack_before] to\
                     [format %.3f $after] ns at [get_full_name $endpoint]"
                 incr sized
                 set gained 1
@@ -256,6 +258,30 @@ report_worst_slack -max -digits 3
 # Rerouting the touched nets has cost a repaired hold path 50 ps against sign-off's extraction, hence the margin.
 unset_dont_use [get_lib_cells */sg13g2_dlygate*]
 repair_timing -hold -hold_margin 0.08 -skip_buffer_removal
+
+# A driver that stays over its capacitance limit on the extracted wires takes its next size (run 20: repair_design
+# left u_clipper.o_x[21], a sdfrbpq_1 with 520 um of wire, at 307 fF against 300). The SRAM outputs were buffered
+# above.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators -digits 4
+set capacitance_report [sta::redirect_string_end]
+foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} \
+    $capacitance_report] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {$pin eq ""} {
+        utl::warn FLW 923 "$pin_name is over its capacitance limit and is not found"
+        continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} continue
+    set larger [larger_master [$inst getMaster]]
+    if {$larger eq "" || [$inst isDoNotTouch]} {
+        utl::warn FLW 924 "$pin_name is over its capacitance limit and its cell is not sized"
+        continue
+    }
+    utl::info FLW 925 "[$inst getName], over its capacitance limit at $pin_name, becomes $larger"
+    replace_cell [$inst getName] $larger
+}
 
 # Only new and resized cells move in legalisation, so the rest of the routing stays valid.
 set changed {}
