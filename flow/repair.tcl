@@ -255,6 +255,26 @@ for {set round 0} {$round < 5} {incr round} {
 }
 utl::info FLW 966 "$sized cells sized up on the paths still short"
 report_worst_slack -max -digits 3
+
+# A clock gate high in the tree takes its edge about 1.1 ns ahead of the registers' mean, which its enable from an
+# input port loses. One whose enable still misses gets two buffers ahead of its clock pin, so that the gate and its
+# registers take their edge about 0.2 ns later, and the hold repair below mends what that costs their inputs (run 21:
+# u_merger_b.u_out_gate from pass_b_ready at -0.052 ns; its 60 registers drive pass_b_data with 1.09 ns to spare).
+foreach gate_pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1"] \
+    -filter "name == GATE"] {
+    set enable_slack [get_property $gate_pin slack_max]
+    if {$enable_slack >= 0.03} continue
+    set gate [get_cells -of_objects $gate_pin]
+    lassign [[sta::sta_to_db_inst $gate] getLocation] x y
+    for {set stage 0} {$stage < 2} {incr stage} {
+        insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins -of_objects $gate -filter "name == CLK"] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_gate_delay \
+            -net_name clock_gate_delay
+    }
+    utl::info FLW 926 "[get_full_name $gate]: enable slack [format %.3f $enable_slack] ns, two buffers ahead of its\
+        clock pin, now [format %.3f [get_property $gate_pin slack_max]] ns"
+}
+report_worst_slack -max -digits 3
 # Rerouting the touched nets has cost a repaired hold path 50 ps against sign-off's extraction, hence the margin.
 unset_dont_use [get_lib_cells */sg13g2_dlygate*]
 repair_timing -hold -hold_margin 0.08 -skip_buffer_removal
