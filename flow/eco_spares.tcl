@@ -257,11 +257,9 @@ foreach register $cone_registers {
     if {$master ne "sg13g2_dfrbpq_1"} {
         utl::error FLW 963 "new register $name is a $master, and the spare flops are scan flops with a reset"
     }
-    set flop_master sg13g2_sdfrbpq_2
-    if {![dict exists $free $flop_master] || ![llength [dict get $free $flop_master]]} {
-        set flop_master sg13g2_sdfrbpq_1
-    }
-    set inst [take_spare $flop_master $target_x $target_y]
+    # The flops stay in the counters' block, where the cone gates are, while it holds one of either size. Grid spares
+    # nearer the issue units had taken two counter bits away from their cones (run 21's first ECO: setup -0.345 ns).
+    set inst [take_spare sg13g2_sdfrbpq_2 $target_x $target_y {counters}]
     set register_spare($name) $inst
     lappend used_spares $inst
     utl::info FLW 964 "$name is spare [$inst getName]"
