@@ -682,6 +682,36 @@ foreach name {reserve_hold u_issue_a.reserve_wait u_issue_b.reserve_wait} {
     buffer_wait [find_net $name]
 }
 
+# The wait reaches an entry gate late, and the gate is a small cell on its base net. A gate with a load over 250 um
+# away gets a spare buffer beside it for its far loads (run 21's second ECO: the intake's nor2b_1 drove 555 um to
+# shot_ready's port buffer in 1.18 ns, and the port missed by 0.74 ns).
+foreach gate [$block getInsts] {
+    if {![string match entry_* [$gate getName]]} continue
+    set net NULL
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
+    if {$net eq "NULL"} continue
+    lassign [center $gate] gate_x gate_y
+    set far_loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {[distance_xy $x $y $gate_x $gate_y] > [ord::microns_to_dbu 250]} {
+            lappend far_loads $iterm
+        }
+    }
+    if {![llength $far_loads]} continue
+    set buffer [buffer_spare $net $gate_x $gate_y [trunk_master $gate_x $gate_y] eco_far_[$gate getName]]
+    foreach iterm $far_loads {
+        rewire $iterm [[$buffer findITerm X] getNet]
+    }
+    utl::info FLW 927 "[$gate getName]: [llength $far_loads] loads over 250 um away behind [$buffer getName],\
+        [um [distance_xy {*}[center $buffer] $gate_x $gate_y]] um from the gate"
+}
+
 # what changed
 set changed 0
 set rewired 0
