@@ -7,7 +7,7 @@ T4 come from the plan of release 1.1, spare cells in the base and the ECO as a c
 faults before it was filed, and row T5 from the runs of that plan (run records 14 and 15). Rows C1 to C5 come from the
 plan of release 1.2, the main clock tree rebuilt, which was read for faults before it was filed, and rows C6 to C8 from
 the review of release 1.1 that came with it. Rows D1 to D6 come from findings against release 1.2: the reset crossing
-between the clock domains and the loop slack figure. Each row gives the failing case, its severity, the fix now in the
+between the clock domains and the loop slack figure. Rows D7 to D11 come from runs 19 to 21, which built the mend. Each row gives the failing case, its severity, the fix now in the
 specification and the bench run or flow run that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
@@ -274,3 +274,41 @@ specification and the bench run or flow run that covers it. Bench runs are named
      - The named sizes are removed. The flow's margins on the entry gates' paths size the wait's paths of the new
        netlist.
      - the ECO revision's sign-off of run 19
+   * - D7
+     - The floorplan sized the core from each netlist at 53% utilization, so the mend's 50 flops grew the die to
+       2,925,568 um2, over the 2,920,000 um2 that the limits hold from the outline frozen with the RTL.
+     - medium
+     - The core is that outline, 2356.80 by 1179.36 um (``flow/config.mk``). The floorplan reports the utilization
+       (53.1% on the mended netlist).
+     - the goals check of both revisions' sign-off; ``scripts/check_floorplan.tcl``
+   * - D8
+     - The repairs strung single-load buffers in series on side paths while they worked on other endpoints. A chain of
+       31 ``buf_1`` (3.4 ns) behind an issue unit's entry gate took the room that the base keeps for the ECO's wait,
+       which then missed ``u_merger_b.committed[3]`` by 0.56 ns (run 20).
+     - high
+     - Every chain of four or more is joined at the tree stage and in the post-route repair
+       (``flow/buffer_chains.tcl``), and only its last buffer stays.
+     - the ECO revision's sign-off; the FLW-0919 lines of the tree stage and the repair
+   * - D9
+     - The flow's entry margin covered the registers and clock gates behind the entry gates but not ``shot_ready``,
+       which leaves through the intake's entry gate. That gate drove 555 um to the port's buffer, and the ECO's wait
+       missed the port by 1.29 ns (run 20).
+     - high
+     - In the flow, ``shot_ready``'s output budget keeps the entry margin as well.
+     - the ECO revision's sign-off (``shot_ready``)
+   * - D10
+     - The tree stage met its loop margin exactly on the placement estimate, and global route then read the loop
+       0.37 ns lower (0.331 ns against the 0.5 ns of R10, run 20).
+     - medium
+     - The tree stage repairs the loop registers against 0.3 ns more margin, and the constraints are read again after
+       it.
+     - own check ``loop_slack_route_base``
+   * - D11
+     - The post-route repair's sizing step overwrote its record of the placement, so one size-up freed every cell and
+       rerouted every net. Its ``repair_design`` left a flop at 307 fF against 300 fF on the extraction. An output gate's
+       enable from ``pass_b_ready`` stayed 0.052 ns short, since the gate takes its edge 1.1 ns ahead of the registers'
+       mean.
+     - medium
+     - The record keeps its own name. A driver still over its capacitance limit takes its next size. A clock gate
+       whose enable still misses gets two buffers ahead of its clock pin before the hold repair.
+     - the repair's log (FLW-0970, FLW-0925, FLW-0926); the electrical and slack checks of both revisions

@@ -205,7 +205,7 @@ from the counters beside the issue units to the stall copies, to the mergers and
      - 12 cells each: a scan flop, the common gates, a ``mux2_1``, ``buf_4``, ``buf_8``, a delay cell and a diode
 
 The plan holds 888 spare cells, 2.3% of the base's 38,057 logic cells, with 284 tie cells for their inputs, and 19
-entry gates with a tie cell each (run 16; run 19 places 883 spares with 283 tie cells on its new netlist). The figure follows from the 1.0 ECO's 175 cells: the clusters near the loop hold each
+entry gates with a tie cell each (run 16; run 21 places 894 spares with 285 tie cells on its new netlist). The figure follows from the 1.0 ECO's 175 cells: the clusters near the loop hold each
 of its types about twice over, so that a second fix of the same kind still finds cells there, and the grid adds one of
 each common type about every 240 um for fixes not yet known. The types and counts:
 
@@ -301,16 +301,18 @@ reaches. The loop slack figure takes the same list. Sign-off times the base at i
 Spares used by the ECO
 ~~~~~~~~~~~~~~~~~~~~~~
 
-In run 19 the ECO revision uses 142 of the 883 spares (the ECO stage's log, FLW-0984). The 14 counter bits take the six
-``sdfrbpq_2`` and eight ``sdfrbpq_1`` of the counters in the fixed block. The resynthesized cones need 96 gates, which
+In run 21 the ECO revision uses 157 of the 894 spares (``scripts/spare_report.tcl`` on the ECO's database; 156 by
+the ECO stage's log, FLW-0984, and one delay cell of its hold step). The 14 counter bits take the six ``sdfrbpq_2``
+and eight of the 16 ``sdfrbpq_1`` of the counters in the fixed block. The resynthesized cones need 96 gates, which
 become 104 spare gates in the block: three ``xnor2`` are built from an ``xor2`` and an inverter, two ``nand4`` from two
 ``nand2`` and an ``or2``, and a ``nand3b`` from a ``nand2`` and an ``or2``, since the base holds 16 ``xnor2`` and no
 ``nand4`` or ``nand3b`` spares, and where the block has no spare of a gate's size left, another size of its function or,
-for one inverter, a ``nand2`` with joined inputs stands in (FLW-0958, FLW-0959). The gates nearest the wait take the
-compare's stronger spares. Twenty-four buffers carry the wait to the far entry gates and the far base signals into the
-block. No spare diode or delay cell was needed.
+for four inverters, a ``nand2`` with joined inputs stands in (FLW-0958, FLW-0959). The gates nearest the wait take the
+compare's stronger spares. Twenty-five buffers carry the wait to the far entry gates, the far base signals into the
+block, and the far loads of two entry gates (FLW-0927). Thirteen spare diodes mend antennas, and one spare delay cell
+mends hold.
 
-.. list-table:: Spares by cluster after run 19's ECO (``scripts/spare_report.tcl`` on the ECO's database)
+.. list-table:: Spares by cluster after run 21's ECO (``scripts/spare_report.tcl`` on the ECO's database)
    :header-rows: 1
 
    * - Cluster
@@ -318,25 +320,25 @@ block. No spare diode or delay cell was needed.
      - Free
      - Free flops, gates, buffers, delay cells, diodes
    * - compare
-     - 21
-     - 21
-     - 0, 15, 6, 0, 0
+     - 15
+     - 27
+     - 0, 21, 6, 0, 0
    * - counters
-     - 99
-     - 64
-     - 8, 36, 8, 6, 6
+     - 105
+     - 58
+     - 8, 30, 8, 6, 6
    * - entry (9)
-     - 11
-     - 88
-     - 0, 36, 16, 18, 18
+     - 16
+     - 94
+     - 0, 40, 18, 20, 16
    * - way (16)
      - 6
      - 69
      - 0, 0, 39, 15, 15
    * - grid (42)
-     - 5
-     - 499
-     - 42, 294, 79, 42, 42
+     - 15
+     - 489
+     - 42, 294, 79, 41, 33
 
 The picture marks the spares that the ECO uses in red, the free spares in blue and the entry gates in green, with the
 SRAMs and the outline in grey (``scripts/spare_picture.py`` on run 16's ECO database, with the usage given in its first
@@ -356,10 +358,10 @@ shares every base layer with the base and differs only in metal. The chip takes 
 * Registers: each issue unit adds a seven-bit count of blocks in use, ``u_issue_a.used_blocks`` and
   ``u_issue_b.used_blocks``. These 14 registers are spare scan flops of the base, which keep their spare names in the
   layout. Equivalence matches them to the RTL's registers by function.
-* Scan: the spare flops are in the base's chains already, so both revisions have the same nine chains: 758, 755, 751,
-  752, 768, 755, 750 and 750 flops on ``clk``, and 109 on ``clk_ring`` (run 19).
+* Scan: the spare flops are in the base's chains already, so both revisions have the same nine chains: 758, 753, 752,
+  751, 771, 755, 750 and 749 flops on ``clk``, and 109 on ``clk_ring`` (run 21).
 * Timing: each revision has its own views in ``build/views/base`` and ``build/views/eco``. Release 1.2's views
   replace release 1.1's, since the rebuilt clock tree changes every clock arrival (mean register arrival 1.95 ns at
-  the slow corner in run 18, against 2.70 ns in run 16) and the clock pins' load on ``clk``. Run 19's views (mean
-  arrival 1.97 ns) replace them again, since the mend changes the netlist.
+  the slow corner in run 18, against 2.70 ns in run 16) and the clock pins' load on ``clk``. Run 21's views (mean
+  arrival 1.89 ns) replace them again, since the mend changes the netlist.
 

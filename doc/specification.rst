@@ -341,8 +341,8 @@ and 3, mirrored, face band 1 from below. Queue A faces band 2 from above and que
      - 0.58 mm2
      - about 5,200 scan flops at 63.5 um2 and 25,000 other cells near 10.5 um2, replaced by the first synthesis
    * - core
-     - about 2,250 by 1,125 um
-     - (macros + cells) / 0.53 at 2:1
+     - 2356.80 by 1179.36 um
+     - (macros + cells) / 0.53 at 2:1 on the netlist of the RTL freeze (run 10), then held at that outline
    * - hub width
      - about 680 um (outline rows), 840 um (queue rows)
      - core width less two macros

@@ -61,7 +61,7 @@ a random state and loads over the ring the outlines that it uses, because the ou
        or a ring frame in the first cycle after release
      - R7
 
-Sign-off's mutant 22 (``two[2 * i] || two[2 * i + 1]`` stuck at 0) sits in the node of
+Sign-off's mutant of ``two[2 * i] || two[2 * i + 1]`` stuck at 0 (number 22 up to run 18) sits in the node of
 ``u_issue_a.summary_allocated`` that covers blocks 28 to 31. It changes the free-block summary only when the blocks
 left free by an allocation are a neighbouring pair inside that node and nothing else. The earlier free-map case freed
 two blocks of a pass that held 63, so block 63 stayed free beside the pair, the top of the summary saw two free blocks
@@ -207,10 +207,11 @@ fill shot of its pass leaves and the status bit is set. Only ``rst_n`` ends it, 
 The issue pipeline model checks the waiting rule at its own size, where a character takes its last block with its last
 fill shot. It cannot show that six free blocks are not enough, which ``test=eco_seven_free`` shows at full size.
 
-Sign-off's mutant run on the ECO copy catches 29 of 30 mutants and 17 of 20 in control logic, against bars of 26 and
-14. ``test=eco_free_map`` catches mutant 30, a stuck bit of the link of block 37 in pass A, which needs block 37
-linked to a block whose bit 3 is set. The four that stay change nothing that the ports or the status register can show
-in the ECO revision, for the reasons below, so no run can catch them.
+Sign-off's mutant run on the ECO copy catches 28 of 30 mutants and 17 of 20 in control logic (run 21), against bars of
+26 and 14. ``test=eco_free_map`` catches mutant 30, a stuck bit of the link of block 37 in pass A, which needs block 37
+linked to a block whose bit 3 is set. Mutant 20 is the base's survivor, the capture enable of
+``u_config_ring.command_frame`` (above). The other four that stay change nothing that the ports or the status register
+can show in the ECO revision, for the reasons below, so no run can catch them.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +219,7 @@ in the ECO revision, for the reasons below, so no run can catch them.
    * - Mutant
      - Change
      - Why it stays
-   * - 22
+   * - 23
      - ``two[2 * i] || two[2 * i + 1]`` stuck at 0 in the node of ``u_issue_a.summary_allocated`` for blocks 28 to 31
      - A block of each pass always stays free in the ECO revision. A character starts only while 57 or fewer blocks
        are in use, and it holds at most two blocks of each of its three queues at once, also while a drain empties
@@ -240,7 +241,7 @@ in the ECO revision, for the reasons below, so no run can catch them.
      - ``u_issue_a.hold_any`` inverted
      - Equivalent in the ECO revision. ``hold_any`` reaches the stall only through the term for an empty free list,
        which is high only while the pass waits or takes its last free block. With a block always free, as for
-       mutant 22, it is high only in a cycle in which pass A waits and no block returns, so the wait also holds every
+       mutant 23, it is high only in a cycle in which pass A waits and no block returns, so the wait also holds every
        unit at the next edge. Every unit reads its stall copy only together with the wait, and so does the intake's
        ready register, so the changed copies are never seen.
 
@@ -251,8 +252,7 @@ data are free inputs in the proof.
 The same target proves the claim that a block of each pass always stays free, on which mutants 23, 104 and 102 rest,
 with the tasks of ``formal/eco_survivors/free_blocks.sby``. They run on one issue unit with free inputs and prove by
 induction of depth 1 with smtbmc z3, each task in an sby of its own. The whole ``make prove-eco`` took 1,538 s at six
-jobs on the current RTL, and the longest task, ``ends``, 24 min of it. A checker
-bound into ``cps_fill_issue`` follows the owner of every block, its distance from the head of its queue and the length
+jobs on the current RTL, and the longest task, ``ends``, 24 min of it. A checker bound into ``cps_fill_issue`` follows the owner of every block, its distance from the head of its queue and the length
 of every queue. It counts free blocks in eight groups of eight and queued blocks in four groups of four queues, so that
 no induction step compares two 64-bit sums. The proof shows that ``used_blocks`` matches the free map, that every queue
 is a chain of blocks that it alone owns, that at most 63 blocks are in use and that block 63 never leaves the free map.

@@ -53,3 +53,10 @@ R18,ee8e6c2 (run 18's databases),make release: signoff run --release on both; ba
 19,f731b68 (19-a's stages; ECO again),make signoff: base SIGNOFF FAIL on the die-area goal alone (2925568 um2 against 2920000); every own check passes,0.055,0,0.033,0,0,842996,0.547 (routed); 0.503 (global route),19_reset_crossing.rst
 19-eco,f731b68,make signoff: ECO as a change of metal only; SIGNOFF FAIL on the die-area goal alone,0.056,0,0.032,0,0,842996,0.208,19_reset_crossing.rst
 19-open,90339b1 (run 19's databases),signoff run of both without --record with the die-area row pending: goals open; record failed against run 18's recorded figures (excepted_endpoints 2190 against 2242),,,,,,,,19_reset_crossing.rst
+20,00281c5 (clean clone),make signoff with the core at the frozen outline: base SIGNOFF FAIL on electrical (u_clipper.o_x[21] at 304.7 fF); ECO SIGNOFF FAIL on slack and electrical (wait -0.558 ns; shot_ready -1.289 ns); die area 2911836 passes,0.009,0,0.023,0,0,843041,0.678 (routed); 0.331 (global route),20_frozen_outline.rst
+20-eco,00281c5,ECO as a change of metal only: SIGNOFF FAIL on slack (shot_ready -1.289 ns) and electrical,-0.558,,0.024,0,0,843041,-0.558,20_frozen_outline.rst
+20-t,3cbe91f (run 20's stages to detailed placement),trial: tree stage with 0.3 ns more loop margin to global route; its post-route repair stopped (FLW-0970: every net unwired),,,,0,,,0.584 (global route),20_frozen_outline.rst
+21-a,63fc242 (clean clone),synthesis to post-route repair; stopped in the ECO stage: u_merger_b.u_out_gate enable -0.052 ns after the repair,,,,0,,,0.552 (global route),20_frozen_outline.rst
+21,63fc242 to f1909e6 (clean clone; repair again at f1909e6),make signoff: base SIGNOFF PASS; every own check of the base passes,0.076,0,0.020,0,0,843411,0.737 (routed); 0.552 (global route),20_frozen_outline.rst
+21-eco,b1bd65e (run 21's base stages),ECO as a change of metal only: SIGNOFF PASS; every own check passes (counter flops in the counters' block; a spare buffer for the intake entry gate's far load),0.014,0,0.025,0,0,843411,0.176,20_frozen_outline.rst
+R21,b1bd65e (run 21's databases),signoff run --release on each revision in a run of its own: base and ECO SIGNOFF PASS,,,,,,,,20_frozen_outline.rst

@@ -6,22 +6,25 @@ sequencer, on grids staggered by half a subfield. Characters that cross a subfie
 home subfield, and their VSB fill shots wait in boundary queues until the sequencer reaches the neighbouring subfield.
 The block is one flat level, `cps_splitter`, on IHP SG13G2 at 133 MHz, with eight kit SRAMs.
 
-![the base of run 19: four SRAM rows, two logic bands and the hub](doc/images/layout.png)
+![the base of run 21: four SRAM rows, two logic bands and the hub](doc/images/layout.png)
 
-**Commit f731b68 mends the reset crossing between the clock domains and is not signed off.** Each end of the ring
-handshake now samples the other domain's reset through a synchronizer of its own and is cleared at its own edges, the
-toggles pass three-stage synchronizers, and the main end takes the command from a copy in the ring domain that no reset
-clears (design review rows D1 to D4, `make reset-crossing`). The loop slack figure now takes the constraints' one list
-of the registers that the pick and the allocation load (row D5). Run 19, whose last `make signoff
-SIGNOFF_FLAGS=--record` ran at that commit beside the locked limits and testbench on stages built earlier in the run
-from inputs of the same content (record `runs/19_reset_crossing.rst`), passes every check of both revisions but one
-goal: the die area is 2,925,568 um2 against at most 2,920,000 um2, because the floorplan sizes the core from the cell
-area and the mend added 50 flops, so the outline grew past the one frozen with the RTL. Sign-off's verdict is SIGNOFF
-FAIL on `goals` alone for both revisions; the miss now stands in `signoff/pending`, and a whole run of each
-configuration with that row gives `open` on the goals check (its record check then compared against run 18's recorded
-figures and failed on one, see the record). Every own check of both revisions passes, among them the loop slack (+0.547
-ns routed and +0.503 ns at global route for the base, +0.208 ns for the ECO) and the workload trace on both routed
-netlists. Release 1.2 remains the last signed-off release; its RTL has the reset crossing faults of rows D1 to D4.
+**Release 1.3 is commit b1bd65e.** It mends the reset crossing between the clock domains: each end of the ring handshake
+samples the other domain's reset through a synchronizer of its own and is cleared at its own edges, the toggles pass
+three-stage synchronizers, and the main end takes the command from a copy in the ring domain that no reset clears
+(design review rows D1 to D4, `make reset-crossing`). The loop slack figure takes the constraints' one list of the
+registers that the pick and the allocation load (row D5). The core is held at the outline frozen with the RTL (row D7),
+and the flow mends what runs 19 and 20 showed: buffer chains on side paths, `shot_ready` behind the intake's entry gate,
+the loop at global route, three faults of the post-route repair and two of the ECO stage (rows D8 to D11 and run record
+20). Run 21 built the base from a clean clone of commit 63fc242 with the locked limits and testbench, ran its post-route
+repair and sign-off again at f1909e6, and built and signed off the ECO revision at b1bd65e on a copy of those stages;
+each stage is redone only when its inputs' content changes, and no file that the base's stages read differs between
+f1909e6 and b1bd65e (record `runs/20_frozen_outline.rst`). Sign-off gives `SIGNOFF PASS` on the base and on the ECO
+revision. Every own check of both revisions passes, among them the loop slack (+0.737 ns routed and +0.552 ns at global
+route for the base, +0.176 ns for the ECO) and the workload trace on both routed netlists. `signoff run --release` then
+gave `SIGNOFF PASS` with the release bars on both, each in a run of its own (run R21). Three targets of the tree stay
+missed: register skew (0.596 ns against 0.30 ns), hold at the fast corner (+0.020 ns against release 1.1's +0.026 ns)
+and one register clock pin 152 um from its driver (against 150 um); see Known weaknesses. Of the files that `make
+signoff` reads, later commits change only the recorded figures (`runs/signoff.csv`, written by run 21).
 
 **Release 1.2 is commit ee8e6c2.** It rebuilds the main clock tree at its cause (run record 17,
 `runs/17_clock_tree.rst`): the project's own tree of `clk` (`flow/clock_tree.tcl`) in place of the tree builder's,
@@ -58,67 +61,67 @@ its commit.
 
 ## Targets and results
 
-The base's figures are from run 19, the `make signoff` of commit f731b68 (record `runs/19_reset_crossing.rst`), and
+The base's figures are from run 21, the `make signoff` of commit f1909e6 (record `runs/20_frozen_outline.rst`), and
 the last column gives release 1.2's from run 18 for comparison. WNS and TNS are per mode at each corner; the fast
 corner's setup and the slow corner's hold have more slack than shown here. The clock tree's own targets and the ECO
 revision's table follow.
 
-| target | limit | result, run 19 | run 18 |
+| target | limit | result, run 21 | run 18 |
 |---|---|---|---|
-| setup, func, slow corner | slack >= 0 at 7.52 ns | WNS +0.055 ns, TNS 0 | +0.102 ns |
-| setup, shift, slow corner | slack >= 0 at 40 ns | WNS +16.08 ns, TNS 0 | +15.45 ns |
-| hold, func and shift, fast corner | slack >= 0 | WNS +0.033 ns, TNS 0 | +0.023 ns |
-| setup and hold, typical corner | slack >= 0 | +0.971 ns and +0.081 ns | +0.999 ns and +0.086 ns |
-| placed slow-corner worst slack (flow estimate, with the loop and entry margins) | >= -0.38 ns | +0.44 ns | +0.29 ns |
-| fill-shot loop slack, slow corner, routed: register to register into the loop registers | >= 0.5 ns | +0.547 ns (an input port into them: +0.400 ns, the port's budget) | +0.766 ns on a shorter list |
-| fill-shot loop slack, slow corner, global route, the flow's wire estimate | >= 0.5 ns | +0.503 ns | +0.759 ns on a shorter list and the platform's estimate |
+| setup, func, slow corner | slack >= 0 at 7.52 ns | WNS +0.076 ns, TNS 0 | +0.102 ns |
+| setup, shift, slow corner | slack >= 0 at 40 ns | WNS +16.09 ns, TNS 0 | +15.45 ns |
+| hold, func and shift, fast corner | slack >= 0 | WNS +0.020 ns, TNS 0 | +0.023 ns |
+| setup and hold, typical corner | slack >= 0 | +0.946 ns and +0.065 ns | +0.999 ns and +0.086 ns |
+| placed slow-corner worst slack (flow estimate, with the loop and entry margins) | >= -0.38 ns | +0.10 ns | +0.29 ns |
+| fill-shot loop slack, slow corner, routed: register to register into the loop registers | >= 0.5 ns | +0.737 ns (an input port into them: +0.300 ns, the port's budget) | +0.766 ns on a shorter list |
+| fill-shot loop slack, slow corner, global route, the flow's wire estimate | >= 0.5 ns | +0.552 ns | +0.759 ns on a shorter list and the platform's estimate |
 | peak rate | >= 1000 per mille | 1000 | 1000 |
 | non-crossing latency of a shot that no stall holds | <= 8 cycles | 6 | 6 |
-| static IR drop, fed at 264 VDD and 272 VSS points | <= 3% | 0.106% | 0.105% |
-| starting utilization | 53% | 52.9% at the floorplan, 57.3% routed | 52.9%, 57.4% |
-| core | derived at 53% | 2360.64 by 1183.14 um | 2356.80 by 1179.36 um |
+| static IR drop, fed at 264 VDD and 264 VSS points | <= 3% | 0.101% | 0.105% |
+| starting utilization | 53% | 53.1% at the floorplan, 57.6% routed | 52.9%, 57.4% |
+| core | the outline frozen with the RTL (53% at 2:1) | 2356.80 by 1179.36 um | 2356.80 by 1179.36 um |
 | global-route overflow | 0 | 0 | 0 |
 | router violations, DRC markers | 0 | 0, 0 | 0, 0 |
 | LVS, antenna, equivalence, gate-level simulation, crossings | clean | clean | clean |
-| clock slew at the register pins, typical | <= 150 ps | 106.2 ps | 92.5 ps |
+| clock slew at the register pins, typical | <= 150 ps | 96.2 ps | 92.5 ps |
 | line and branch coverage | >= 90% | 100%, 99.2% | 100%, 98.3% |
 | mutants caught | >= 85%, >= 70% | 29 of 30 (mutant 20 survives, verification chapter), 20 of 20 | 30 of 30, 20 of 20 |
 | scan shift, nine chains | every chain | pass | pass |
 | reset crossing test on the RTL, each end still between its own edges | no change | pass (`make reset-crossing`) | release 1.2's RTL fails (185 changes) |
 | workload trace, RTL and routed netlist | cycle for cycle | 3704 lines reproduced | 3704 lines |
 | TopMetal2 | nothing drawn, TM2.bR | 0 shapes | 0 shapes |
-| cells | about 30,000 planned; corrected to the measured 38,057 at `CLIP_LANES` = 7 | 38,152 logic cells and 6,084 registers (sign-off's count), 55,783 placed | 38,057 and 6,036; 55,687 placed |
-| spare cells | about 2 to 3% of the cell count | 883 (2.3% of the logic cells), 64 of them flops, with 283 tie cells and 17 entry gates | 888, 64 flops |
-| cell area | | 842,996 um2 | 838,536 um2 |
-| power on the workload, typical corner: total; clock, sequential, macro, combinational | | 49.63 mW; 8.49, 16.32, 23.18, 1.64 mW | 49.50 mW; 8.45, 16.30, 23.18, 1.57 mW |
-| hold buffers | | 649 (458 register to register, 139 into SRAM inputs, 52 from input ports) | 744 (561, 140, 43) |
+| cells | about 30,000 planned; corrected to the measured 38,057 at `CLIP_LANES` = 7 | 38,152 logic cells and 6,084 registers (sign-off's count), 55,900 placed | 38,057 and 6,036; 55,687 placed |
+| spare cells | about 2 to 3% of the cell count | 894 (2.3% of the logic cells), 64 of them flops, with 285 tie cells and 17 entry gates | 888, 64 flops |
+| cell area | | 843,411 um2 | 838,536 um2 |
+| power on the workload, typical corner: total; clock, sequential, macro, combinational | | 49.36 mW; 8.26, 16.31, 23.18, 1.60 mW | 49.50 mW; 8.45, 16.30, 23.18, 1.57 mW |
+| hold buffers | | 739 (577 register to register, 130 into SRAM inputs, 32 from input ports) | 744 (561, 140, 43) |
 | `CLIP_LANES` | 4 to 7, 7 planned | 7, because below 7 lanes each outline of more rectangles than lanes holds the intake for a second clip cycle, so a stream of such shots is accepted only every other cycle, below the peak rate of one shot per cycle (sizes in `runs/01_first_synthesis.rst`) | 7 |
-| die area | at most 2,920,000 um2 | 2,925,568 um2, missed (`signoff/pending`) | 2,911,836 um2 |
+| die area | at most 2,920,000 um2 | 2,911,836 um2 | 2,911,836 um2 |
 
 ### The clock tree
 
-Release 1.2's targets for the tree of `clk`, with run 19's tree, which the same scripts built on run 19's netlist.
+Release 1.2's targets for the tree of `clk`, with run 21's tree, which the same scripts built on run 21's netlist.
 Skew, leads, distances and insertion delay are the project's own scripts on the databases and extraction that sign-off
 judged (`scripts/clock_record.sh`, a step of `make signoff`; the SRAM pins are not register pins), power is sign-off's
 own figure.
 
-| target | limit | run 19 | run 18 | |
+| target | limit | run 21 | run 18 | |
 |---|---|---|---|---|
-| register skew, slow corner, every register pin of `clk` | <= 0.30 ns | 0.771 ns (1.670 to 2.440 ns; fast corner 0.536 ns) | 0.707 ns | missed |
-| SRAM lead against the register mean, every SRAM clock pin, slow corner | 0.5 to 1 ns | 0.743 to 0.810 ns (fast corner 0.264 to 0.314 ns) | 0.707 to 0.748 ns | met |
-| latest ECO counter flop against the mean of the registers behind the entry gates, slow | no later than run 16 | -0.170 ns (fast -0.025 ns) | -0.153 ns | met |
-| register and SRAM clock pins more than 150 um from their driver | none for registers | 9, 8 of them more than 200 um (the record counts them and does not name them) | one register at 156 um; 8 SRAM pins at 208 to 217 um | open |
-| `clock_power_mw` | <= 14.8 mW (30% below 21.1) | 8.49 mW | 8.45 mW | met |
-| `power_mw` | < 62.3 mW | 49.63 mW | 49.50 mW | met |
-| hold, fast corner, and hold buffers | >= +0.026 ns, < 1,168 | +0.033 ns; 649 | +0.023 ns; 744 | met |
-| register insertion delay, slow corner (mean) | recorded | 1.972 ns | 1.950 ns | |
-| delay cells ahead of the register root or in the tree | gone or justified | none in the register tree; one `buf_1` in the SRAM branch, which carries the lead | same | met |
-| clock slew at the register pins, typical | <= 150 ps | 106.2 ps | 92.5 ps | met |
+| register skew, slow corner, every register pin of `clk` | <= 0.30 ns | 0.596 ns (1.592 to 2.188 ns; fast corner 0.315 ns) | 0.707 ns | missed |
+| SRAM lead against the register mean, every SRAM clock pin, slow corner | 0.5 to 1 ns | 0.720 to 0.767 ns (fast corner 0.259 to 0.295 ns) | 0.707 to 0.748 ns | met |
+| latest ECO counter flop against the mean of the registers behind the entry gates, slow | no later than run 16 | -0.256 ns (fast -0.089 ns) | -0.153 ns | met |
+| register and SRAM clock pins more than 150 um from their driver | none for registers | 9: the 8 clock pins of the two-port SRAMs at 210 to 215 um, and `u_intake.i_y[0]` at 152 um | one register at 156 um; 8 SRAM pins at 208 to 217 um | open |
+| `clock_power_mw` | <= 14.8 mW (30% below 21.1) | 8.26 mW | 8.45 mW | met |
+| `power_mw` | < 62.3 mW | 49.36 mW | 49.50 mW | met |
+| hold, fast corner, and hold buffers | >= +0.026 ns, < 1,168 | +0.020 ns; 739 | +0.023 ns; 744 | missed (hold) |
+| register insertion delay, slow corner (mean) | recorded | 1.888 ns | 1.950 ns | |
+| delay cells ahead of the register root or in the tree | gone or justified | none in the register tree; one `buf_1` in the SRAM branch, which carries the lead; two `buf_1` ahead of each of one output clock gates, which move the gate's edge later for its enable (row D11) | one `buf_1` in the SRAM branch | met |
+| clock slew at the register pins, typical | <= 150 ps | 96.2 ps | 92.5 ps | met |
 | fanout of every clock net | <= 8 | met (sign-off's electrical check) | met | met |
 
 The two intended offsets serve the loop and the ECO's wait. The four outline capture gates hang one stage nearer the
 hub, since they launch loop paths into the outline store's pin stall registers, and the 22 flops of the ECO's counter
-block hang one stage nearer too, 0.170 ns before the registers behind the entry gates in run 19.
+block hang one stage nearer too, 0.256 ns before the registers behind the entry gates in run 21.
 
 The design has one level, so flat timing across a hierarchy does not apply.
 
@@ -156,10 +159,17 @@ branch's feed and the loop's margin from the tree stage on are new (`flow/clock_
 
 The reset crossing mend changes the RTL after both freezes, for the failing cases of design review rows D1 to D4
 and the test that shows them (`make reset-crossing`). It reproduces the frozen workload trace cycle for cycle on the RTL
-and on both routed netlists, and both revisions were built again from synthesis (run 19). The new synthesis renames
+and on both routed netlists, and both revisions were built again from synthesis (runs 19 to 21). The new synthesis renames
 the cells that `flow/spares.tcl` had sized by name, so those sizes are gone (row D6), and the ECO stage builds the
 resynthesized cones from the block's spares with other sizes and two- or three-gate forms where needed. The mend
 changes what the handshake does under a reset, so `u_config_ring` is not proved equal to its frozen version.
+
+Release 1.3 also changes the base's flow and constraints after the freeze, for the findings of runs 19 and 20 (design
+review rows D7 to D11): the core is held at the outline frozen with the RTL instead of being sized from each netlist,
+buffer chains on side paths are joined, `shot_ready` keeps the entry margin in the flow, the tree stage keeps more
+loop margin, and the post-route repair sizes drivers still over their capacitance limit and moves the edge of a clock
+gate whose enable still misses (`flow/config.mk`, `flow/floorplan.tcl`, `flow/buffer_chains.tcl`,
+`flow/post_cts.tcl`, `flow/repair.tcl`, `constraints/cps_splitter.sdc`).
 
 ## ECO revision
 
@@ -170,34 +180,35 @@ issue unit gains a seven-bit count of blocks in use, and the wait enters only as
 outputs (the stall copies, the intake's ready, and the issue units' `fresh` and `free_any`).
 
 In release 1.1, `make flow-eco` synthesizes the patched RTL with the flow's own script and builds the counters' and
-the wait's cones from the base's spare cells (`flow/eco_spares.tcl`). The 14 counter bits take spare scan flops that
-are already on the register tree and in the scan chains, each cone gate takes the nearest free spare of its type (or
+the wait's cones from the base's spare cells (`flow/eco_spares.tcl`). The 14 counter bits take the spare scan flops of the
+counters' block, which are already on the register tree and in the scan chains, each cone gate takes the nearest free spare of its type (or
 a stronger one of its function for the gates nearest the wait), the entry gates' tied inputs move to the wait, spare
-buffers carry the wait to the far entry gates, and spare diodes mend antennas. Only the nets whose pins changed are
+buffers carry the wait to the far entry gates and take an entry gate's loads over 250 um away, and spare diodes mend
+antennas. Only the nets whose pins changed are
 routed again. Sign-off then extracts the result, and spare delay cells mend hold against that extraction
 (`flow/eco_hold.tcl`). No cell is added, moved, resized or removed, fill included. The ECO sign-off configuration is
 `signoff/cps_splitter_eco.toml`: the same locked limits, and a `[frozen]` table that keeps the base's placement and
 base layers, so that sign-off itself shows a change of metal only.
 
-The ECO revision's figures come from run 19, the whole `signoff run --record` of `signoff/cps_splitter_eco.toml` and
-the own checks inside the `make signoff` of commit f731b68 (record `runs/19_reset_crossing.rst`), with run 18's
+The ECO revision's figures come from run 21, the whole `signoff run --record` of `signoff/cps_splitter_eco.toml` and
+`make checks REVISION=eco` at commit b1bd65e (record `runs/20_frozen_outline.rst`), with run 18's
 (release 1.2) beside them. Release 1.0's ECO, which added, moved and resized cells, is in `runs/12_release.rst`.
 
-| target | limit | run 19 | run 18 |
+| target | limit | run 21 | run 18 |
 |---|---|---|---|
-| setup, func, slow corner | slack >= 0 | WNS +0.056 ns, TNS 0 | +0.102 ns |
-| `shot_ready` output budget, func, slow corner | slack >= 0 | +0.730 ns | +0.670 ns |
-| hold, fast corner | slack >= 0 | +0.032 ns | +0.022 ns |
-| fill-shot loop slack, slow corner, routed, with the counter and compare | >= 0 | +0.208 ns | +0.500 ns on the shorter list |
-| cells added, moved, resized, removed | 0 (a change of metal only); added or moved <= 300 | 0, 0, 0, 0; 265 nets routed again | 0, 0, 0, 0; 250 nets |
+| setup, func, slow corner | slack >= 0 | WNS +0.014 ns, TNS 0 | +0.102 ns |
+| `shot_ready` output budget, func, slow corner | slack >= 0 | +0.014 ns | +0.670 ns |
+| hold, fast corner | slack >= 0 | +0.025 ns | +0.022 ns |
+| fill-shot loop slack, slow corner, routed, with the counter and compare | >= 0 | +0.176 ns | +0.500 ns on the shorter list |
+| cells added, moved, resized, removed | 0 (a change of metal only); added or moved <= 300 | 0, 0, 0, 0; 301 nets routed again | 0, 0, 0, 0; 250 nets |
 | placement, base layers, pins, outline, clock tree | frozen | unchanged (`[frozen]`) | unchanged |
-| spares used | | 142 of 883 (104 cone cells, 14 flops, and buffers and diodes) | 126 of 888 |
+| spares used | | 157 of 894 (104 cone cells, 14 flops, 25 buffers, 13 diodes and a delay cell) | 126 of 888 |
 | equivalence with the resynthesized ECO RTL | proved | pass | pass |
 | DRC markers, router violations, LVS, antenna | 0, 0, clean, clean | 0, 0, clean, clean | same |
 | bench on the ECO copy, coverage, mutants | pass, >= 90%, >= 85% and 70% | pass; 100% and 99.2%; 28 of 30 and 17 of 20 | pass; 100% and 98.35%; 29 of 30 and 17 of 20 |
 | scan shift, four-state reset, clock tree, TopMetal2, utilization, views | pass | pass | pass |
 | workload trace on the routed ECO netlist | the frozen trace, cycle for cycle | 3704 lines reproduced | 3704 lines reproduced |
-| die area | at most 2,920,000 um2 | 2,925,568 um2, missed (`signoff/pending`) | 2,911,836 um2 |
+| die area | at most 2,920,000 um2 | 2,911,836 um2 | 2,911,836 um2 |
 
 Two changes closed what run 14 had left open (`runs/15_compact_block.rst`). The counters and the compare stand in one
 block of spares fixed on legal sites before the detailed placement, so that the wait reaches the entry gates about
@@ -232,10 +243,17 @@ layers the clock is routed on; the SRAM branch is fed ahead of the hub and the f
 0.7 ns of flow margin from the tree stage on. `runs/17_clock_tree.rst` gives the reading of release 1.1's tree and
 the trials.
 
-For run 19 the loop margin covers every register that the pick and the allocation load, listed once in the constraints
-(`loop_register_pattern`, 2,102 registers in run 19). The global route stage left the loop 0.503 ns on the flow's
-estimate, the routed database read 0.322 ns before the post-route repair, and the repair's first pass against the flow's
-margins on the extracted wires sized 31 cells and left the loop 0.547 ns (`runs/19_reset_crossing.rst`).
+For release 1.3 the loop margin covers every register that the pick and the allocation load, listed once in the
+constraints (`loop_register_pattern`, 2,102 registers). The tree stage repairs them against 0.3 ns more than that
+margin, since in run 20 it met the margin exactly on the placement estimate and global route then read the loop at
+0.331 ns; run 21 keeps +0.552 ns there. The repairs at the tree stage and at global route string single-load
+buffers in series on side paths (34 `buf_1` behind an entry gate at the tree stage of run 21), and such chains are
+joined after each of those repairs. `shot_ready` keeps the entry margin in the flow, since it leaves through the
+intake's entry gate. The post-route repair also gives a driver still over its capacitance limit its next size, and
+puts two buffers ahead of the clock pin of a clock gate whose enable still misses (in run 21 the output gate of pass B,
+enabled from `pass_b_ready`), since such a gate takes its edge about 1.1 ns ahead of the registers' mean. The ECO stage
+keeps the counter flops in the counters' block and gives an entry gate's far loads a spare buffer
+(`runs/20_frozen_outline.rst`).
 
 ## Using it
 
@@ -267,61 +285,61 @@ and sign-off's recorded figures (`runs/signoff.csv`).
 
 ## Known weaknesses
 
-- The die area of run 19 is 2,925,568 um2 against at most 2,920,000 um2 (`signoff/pending`): the floorplan sizes
-  the core from the cell area at 53% utilization, so the 50 flops of the reset crossing mend grew the outline past the
-  one frozen with the RTL. The next full run is to hold the frozen outline (about 53.1% utilization). One attempt.
-- The metal-only ECO's room is set by the base: in run 19 its worst wait path keeps +0.208 ns of loop slack routed
-  over the full list of loop registers (run 18: +0.500 ns on a shorter list) and its setup slack (+0.056 ns) is the
-  base's own. A larger ECO on the same spares would need the base to keep more room behind the entry gates, which
-  costs repair effort in every base run (the global route stage took 2,273 s in run 19, 1,528 s in run 18).
-- The base's loop slack is +0.547 ns routed and +0.503 ns at global route over the full list, close to R10's 0.5 ns;
-  the worst path into the loop registers from an input port (`pass_a_progress_subfield[1]` into
-  `u_merger_a.strobe_in_slot[1]`) keeps +0.400 ns, inside that port's budget, and is not counted as loop.
-- The base's timing closure leans on a scripted last step: the post-route repair bypasses series buffers and sizes
-  cells on paths that `repair_timing` leaves short (it made no move on a clock gate's enable from `pass_a_ready`,
-  RSZ-0075). In run 19 it bypassed no buffer, sized none on short paths, and turned 325 `buf_1` on far loads into
-  `buf_2` (run 18: 364).
+- The metal-only ECO's room is set by the base: in run 21 its worst wait path keeps +0.176 ns of loop slack routed over
+  the full list of loop registers (run 18: +0.500 ns on a shorter list), and the wait reaches `shot_ready` with +0.014
+  ns to spare, through a spare buffer that the ECO stage puts after the intake's entry gate. In run 20 a buffer chain
+  and that entry gate on a long wire left the ECO 0.56 and 1.29 ns short, which the flow and the ECO stage now prevent
+  (design review rows D8 and D9, run record 20), but a larger ECO on the same spares would need the base to keep more
+  room behind the entry gates.
+- The base's loop slack is +0.737 ns routed and +0.552 ns at global route over the full list, against R10's 0.5 ns; the
+  worst path into the loop registers from an input port (`pass_a_ready` into `u_merger_a.committed[3]`) keeps +0.300 ns,
+  inside that port's budget, and is not counted as loop.
+- The base's timing closure leans on a scripted last step: the post-route repair bypasses series buffers and sizes cells
+  on paths that `repair_timing` leaves short (it made no move on a clock gate's enable from `pass_a_ready`, RSZ-0075).
+  In run 21 it joined one chain of 27 buffers, bypassed no buffer, sized one cell on a short path, put two buffers ahead
+  of one clock gate (`u_merger_b.u_out_gate`, -0.052 to +0.128 ns on its enable), sized no driver for capacitance and
+  turned 329 `buf_1` on far loads into `buf_2` (run 18: 364 `buf_1` into `buf_2`).
 - The ECO trial at the tree stage (`make flow-eco-trial`) read plan D's worst ECO path 0.4 ns worse than sign-off's
   extraction of the routed ECO, and run 13's trial at global route read one 0.9 ns better: trials rank plans, they do
   not predict the routed slack.
 - The ECO stage can use only the spares that the base holds. Cells of the ECO keep their spare names
   (`spare_counters_015_sdfrbpq_1` holds a counter bit), which equivalence matches to the RTL by function. The
-  resynthesized ECO cones of run 19 ask for functions of which the block holds too few spares (19 xnor2 against
-  16, two nand4 and one nand3b against none) and for more inverters than the counters' block holds, so the ECO stage
-  builds those from two or three spare gates and takes other sizes of a function, or a nand2 with joined inputs for an
-  inverter, before it leaves the block (`flow/eco_spares.tcl`, FLW-958 and FLW-959). A larger change would outrun the
-  block.
-- Sign-off's IR feed points (`[power]` in both configurations) are written by `scripts/feed_points.py` from a final
-  DEF and committed. A change that resizes the core moves the east stripes, and the feed points must be written again
-  (they were written again from run 19).
-- Base mutant 20 (the capture enable of `u_config_ring.command_frame` inverted) survives sign-off's mutant run. The
-  ring end's copy of the command is held from its request until the next `ring_load`, so the register holds the same
-  command whenever it is read; the argument is from the RTL and is not proved (verification chapter).
+  resynthesized ECO cones ask for functions of which the block holds too few spares (xnor2, nand4 and nand3b) and for
+  more inverters than the counters' block holds, so the ECO stage builds those from two or three spare gates and takes
+  other sizes of a function, or a nand2 with joined inputs for an inverter, before it leaves the block
+  (`flow/eco_spares.tcl`; in run 21 six gates built from two or three spare gates, FLW-0958, and 27 stand-ins of another
+  size or a nand2, FLW-0959). A larger change would outrun the block.
+- Sign-off's IR feed points (`[power]` in both configurations) are written by `scripts/feed_points.py` from a final DEF
+  and committed. A change that resizes the core moves the east stripes, and the feed points must be written again. The
+  core is now held at the frozen outline, and the committed points equal those written from run 20's final DEF.
+- Base mutant 20 (the capture enable of `u_config_ring.command_frame` inverted) survives sign-off's mutant run. The ring
+  end's copy of the command is held from its request until the next `ring_load`, so the register holds the same command
+  whenever it is read; the argument is from the RTL and is not proved (verification chapter).
 - The reset crossing test runs without delays: it shows a register that a reset reaches between that register's own
   edges, but not metastability, and the order in which two synchronizers resolve rests on their stage counts.
-- Mutants 20, 23, 100, 102 and 104 survive sign-off's mutant run on the ECO revision of run 19, because none of them
+- Mutants 20, 23, 100, 102 and 104 survive sign-off's mutant run on the ECO revision of run 21, because none of them
   changes what its ports show (23 is run 18's mutant 22 under a new number, and 20 is the base's survivor). Mutant 100
   is proved equivalent (`make prove-eco`). Mutants 23, 102 and 104 rest on the ECO's rule that a block of each pass
   always stays free, so that block 63 is never allocated, which `make prove-eco` proves on z3 (verification chapter).
 - The SRAMs are black boxes to DRC and LVS, which use the kit's views.
-- The IR drop is judged for an assumed chip grid (a TopMetal2 strap per rail every 151.2 um). A sparser chip grid
-  needs it judged again (integration notes, Supply feed points).
-- Release 1.2's tree misses targets, which stay open (run records 17 to 19):
-  - Register skew is 0.771 ns at the slow corner in run 19 against 0.30 ns (run 18: 0.707 ns, 0.606 ns without the
-    two intended offsets, and the ungated registers alone spread 0.52 ns). The tree is balanced by stage count on the
+- The IR drop is judged for an assumed chip grid (a TopMetal2 strap per rail every 151.2 um). A sparser chip grid needs
+  it judged again (integration notes, Supply feed points).
+- Release 1.2's tree misses targets, which stay open (run records 17 to 20):
+  - Register skew is 0.596 ns at the slow corner in run 21 against 0.30 ns (run 18: 0.707 ns, 0.606 ns without the two
+    intended offsets, and the ungated registers alone spread 0.52 ns). The tree is balanced by stage count on the
     placement estimate, where it read 0.355 ns before the offsets; routing spreads the upper tree's long nets, whose
     wires detour round the macro rows. Two attempts were made (the balanced tree, trial A, and a sizing trim, trial B,
-    dropped for its power and the loop); a trim against arrivals read at global route or on the extraction is the
-    next, not yet tried.
-  - Hold at the fast corner was +0.023 ns in run 18 against release 1.1's +0.026 ns; run 19 reads +0.033 ns with 649
+    dropped for its power and the loop); a trim against arrivals read at global route or on the extraction is the next,
+    not yet tried.
+  - Hold at the fast corner was +0.023 ns in run 18 against release 1.1's +0.026 ns; run 21 reads +0.020 ns with 739
     hold buffers, but the post-route repair works to a hold margin, not to a figure.
-  - Clock pins far from their leaf driver: in run 18 one register pin at 156 um against 150 um; in run 19 nine clock
-    pins lie more than 150 um from their driver and eight more than 200 um, which the clock record counts without
-    naming them, so whether a register is among them is not known. One attempt.
-- The SRAM clock lead is 0.74 to 0.81 ns at the slow corner but only 0.26 to 0.31 ns at the fast corner, and the
-  tightest SRAM input hold slack is 0.034 ns (run 19, `u_outline_store.u_bank_0`).
-- The intended offset of the outline capture gates is one whole stage, so in run 19 two of the four capture subtrees
-  arrive 0.24 and 0.16 ns before the register mean and set the skew's low end, and the other two arrive at the mean.
+  - Clock pins far from their leaf driver: in run 18 one register pin at 156 um against 150 um; in run 21 nine clock
+    pins lie more than 150 um from their driver: the eight clock pins of the two-port SRAMs at 210 to 215 um, and one
+    register, `u_intake.i_y[0]`, at 152 um (the census of the clock record names them). One attempt.
+- The SRAM clock lead is 0.72 to 0.77 ns at the slow corner but only 0.26 to 0.30 ns at the fast corner, and the
+  tightest SRAM input hold slack in the clock record is 0.058 ns (run 21, `u_queue_b.u_high`, slow corner).
+- The intended offset of the outline capture gates is one whole stage, so in run 21 two of the four capture subtrees
+  arrive 0.19 and 0.16 ns before the register mean, and the other two within 0.05 ns of it.
 - The netlist trace and scan runs add small output delays to the kit's flop models and check function only.
 - The Murphi issue pipeline model works at a size where a character cannot have fill shots left after taking its last
   block, so it cannot show why the ECO needs a seventh free block.
