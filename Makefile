@@ -143,6 +143,10 @@ loop_slack_route = $(FLOW_ORFS) run $(STEP_OPENROAD) RUN_SCRIPT=$(CURDIR)/script
     LOOP_SDC=$(CURDIR)/constraints/cps_splitter_func.sdc LOOP_LIBS='$$(SLOW_LIB_FILES)' LOOP_GLOBAL_ROUTE=1 && \
     $(call loop_verdict,loop_slack_route,$(base_LOOP_SLACK_LIMIT), at global route)
 
+# The kit's antenna rule on the GDS, with the SRAMs' insides, read strictly (scripts/antenna_strict.sh). It takes
+# over half an hour and one thread, so make signoff runs it beside the sign-off runs.
+antenna_check = scripts/antenna_strict.sh $($(1)_RESULTS)/6_final.gds cps_splitter build/antenna/$(1) 1
+
 # the project's own checks of one revision
 define own_checks
 	$(call step,scan_shift_$(1),SCAN_OUT=$(CURDIR)/build/scan/$(1) scripts/scan_shift.sh $($(1)_RESULTS)/6_final.v \
@@ -160,8 +164,9 @@ define own_checks
 	    scripts/workload_trace.sh check-netlist $($(1)_RESULTS)/6_final.v)
 	$(call step,views_$(1),$(MAKE) --no-print-directory views-revision REVISION=$(1))
 endef
-SIGNOFF_STEPS = signoff_base signoff_eco $(foreach revision,base eco,$(addsuffix _$(revision),scan_shift reset_x \
-    clock_tree clock_record topmetal2 utilization loop_slack workload_trace views)) loop_slack_route_base
+SIGNOFF_STEPS = signoff_base signoff_eco antenna_base antenna_eco $(foreach revision,base eco,$(addsuffix _$(revision),\
+    scan_shift reset_x clock_tree clock_record topmetal2 utilization loop_slack workload_trace views)) \
+    loop_slack_route_base
 
 # Both revisions rebuilt to GDS, both sign-off runs side by side, then the project's own checks of each.
 signoff: STEP_LOGS = build/signoff/steps
@@ -171,8 +176,11 @@ signoff: flow-repair flow-eco
 	@echo "signoff: the base and the ECO revision side by side, logs in $(STEP_LOGS)"
 	@$(call quiet_step,signoff_base,$(call signoff_run,base)) & \
 	    $(call quiet_step,signoff_eco,$(call signoff_run,eco)) & \
+	    $(call quiet_step,antenna_base,$(call antenna_check,base)) & \
+	    $(call quiet_step,antenna_eco,$(call antenna_check,eco)) & \
 	    wait
-	@tail -n 2 $(STEP_LOGS)/signoff_base.log $(STEP_LOGS)/signoff_eco.log
+	@tail -n 2 $(STEP_LOGS)/signoff_base.log $(STEP_LOGS)/signoff_eco.log $(STEP_LOGS)/antenna_base.log \
+	    $(STEP_LOGS)/antenna_eco.log
 	$(call own_checks,base)
 	$(call own_checks,eco)
 	$(call step_summary,$(SIGNOFF_STEPS))
@@ -197,12 +205,26 @@ checks: STEP_LOGS = build/signoff/steps_$(REVISION)
 checks:
 	@rm -rf $(STEP_LOGS)
 	@mkdir -p $(STEP_LOGS)
+	$(call step,antenna_$(REVISION),$(call antenna_check,$(REVISION)))
 	$(call own_checks,$(REVISION))
-	$(call step_summary,$(addsuffix _$(REVISION),scan_shift reset_x clock_tree clock_record topmetal2 utilization loop_slack \
-	    workload_trace views) $(if $(filter base,$(REVISION)),loop_slack_route_base))
+	$(call step_summary,$(addsuffix _$(REVISION),antenna scan_shift reset_x clock_tree clock_record topmetal2 \
+	    utilization loop_slack workload_trace views) $(if $(filter base,$(REVISION)),loop_slack_route_base))
 
 # each own check on the bad inputs that it must reject
-SELFTEST_STEPS = workload_trace reset_crossing scan_shift clock_tree clock_record topmetal2 loop_slack gds_dates flow_cases
+SELFTEST_STEPS = workload_trace reset_crossing scan_shift clock_tree clock_record topmetal2 antenna loop_slack \
+    gds_dates flow_cases
+
+# The strict antenna check must fail a gate under a long Metal2 wire, bare or with a diffusion that only Metal3
+# joins, and pass it with the diffusion joined on Metal1 (tests/cases/antenna_cases.py).
+antenna_selftest = ( cases=$(STEP_LOGS)/antenna_cases && $(PYTHON_EXE) tests/cases/antenna_cases.py $$cases && \
+    for case in bare late; do \
+        if scripts/antenna_strict.sh $$cases/$$case.gds antenna_case $$cases/$$case > $$cases/$$case.log; then \
+            echo "antenna check passed the $$case case"; exit 1; fi; \
+        grep -q '^marker Ant.b_Metal2 ' $$cases/$$case.log || { echo "antenna check missed the $$case case's Metal2"; \
+            exit 1; }; \
+    done && scripts/antenna_strict.sh $$cases/protected.gds antenna_case $$cases/protected > $$cases/protected.log || \
+    { echo "antenna check failed the protected case"; exit 1; }; \
+    echo "antenna check rejects the bare and late cases and passes the protected one" )
 
 # The loop slack verdict must reject a log whose slack is short of the limit and a log without the figure.
 loop_selftest = ( mkdir -p $(STEP_LOGS)/openroad && for case in short missing; do \
@@ -233,6 +255,7 @@ selftest:
 	$(call step,scan_shift,scripts/scan_shift.sh self-test)
 	$(call step,clock_tree,scripts/clock_tree_report.sh self-test)
 	$(call step,topmetal2,$(PYTHON_EXE) scripts/topmetal2_check.py --self-test)
+	$(call step,antenna,$(antenna_selftest))
 	$(call step,loop_slack,$(loop_selftest))
 	$(call step,clock_record,$(clock_record_selftest))
 	$(call step,gds_dates,$(PYTHON_EXE) scripts/gds_fixed_dates.py --self-test)

@@ -108,4 +108,8 @@ global_connect
 if {![design_is_routed]} {
     utl::error FLW 966 "the hold repair leaves unrouted nets"
 }
+# The stage adds no cell, so it only checks that each SRAM pin and SRAM-driven input keeps a diffusion beside
+# it (flow/block_diodes.tcl).
+source [file join [file dirname [info script]] block_diodes.tcl]
+cps_block_diodes_check 1
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -836,4 +836,8 @@ utl::info FLW 984 "ECO: [llength $used_spares] spares used"
 dict for {master insts} $free {
     utl::info FLW 985 "[llength $insts] free spares of $master remain"
 }
+# The stage adds no cell, so it only checks that each SRAM pin and SRAM-driven input keeps a diffusion beside
+# it (flow/block_diodes.tcl).
+source [file join [file dirname [info script]] block_diodes.tcl]
+cps_block_diodes_check 1
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

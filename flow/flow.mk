@@ -20,7 +20,7 @@ FLOW_GLOBAL_PLACE_INPUTS = flow/config.mk flow/parasitics.tcl flow/pins.tcl flow
 FLOW_DETAIL_PLACE_INPUTS = flow/config.mk flow/place_repair.tcl flow/connect.tcl
 FLOW_CTS_INPUTS = flow/config.mk flow/clock_hub.tcl flow/clock_tree.tcl flow/clock_sram.tcl flow/post_cts.tcl \
     flow/buffer_chains.tcl
-FLOW_GLOBAL_ROUTE_INPUTS = flow/config.mk flow/route_layers.tcl
+FLOW_GLOBAL_ROUTE_INPUTS = flow/config.mk flow/route_layers.tcl flow/global_route_pre.tcl flow/block_diodes.tcl
 FLOW_DETAIL_ROUTE_INPUTS = flow/config.mk
 FLOW_FINAL_INPUTS = flow/config.mk
 
@@ -30,7 +30,9 @@ FLOW_FLOORPLAN_STEPS = do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_
 FLOW_GLOBAL_PLACE_STEPS = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 FLOW_DETAIL_PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 FLOW_CTS_STEPS = do-4_1_cts do-4_cts
-FLOW_GLOBAL_ROUTE_STEPS = do-5_1_grt
+# Global routing alone takes the hook that also places the SRAM pins' diodes. The other stages that source the
+# routing layers get them from flow/route_layers.tcl as config.mk names it.
+FLOW_GLOBAL_ROUTE_STEPS = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/global_route_pre.tcl do-5_1_grt
 FLOW_DETAIL_ROUTE_STEPS = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 FLOW_FINAL_STEPS = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
@@ -80,8 +82,8 @@ $(eval $(call flow_stage,final,detail-route,$(FLOW_FINAL_INPUTS) scripts/gds_fix
 # last misses are fixed on the wires that sign-off times, and routes again only the nets that it touched.
 FLOW_REPAIR_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cps_splitter/repair
 FLOW_REPAIR_EXTRACTION = $(FLOW_WORK)/repair_extraction
-FLOW_REPAIR_INPUTS = flow/config.mk flow/repair.tcl flow/buffer_chains.tcl constraints/cps_splitter.sdc \
-    constraints/cps_splitter_flow.sdc scripts/gds_fixed_dates.py
+FLOW_REPAIR_INPUTS = flow/config.mk flow/repair.tcl flow/buffer_chains.tcl flow/block_diodes.tcl \
+    constraints/cps_splitter.sdc constraints/cps_splitter_flow.sdc scripts/gds_fixed_dates.py
 
 .PHONY: flow-repair
 flow-repair: flow-final
@@ -180,8 +182,9 @@ FLOW_ECO_EDIT_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cps_splitter/eco_edit
 FLOW_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cps_splitter/eco
 FLOW_ECO_CONES = $(FLOW_WORK)/eco_cones.tcl
 FLOW_ECO_EXTRACTION = $(FLOW_WORK)/eco_extraction
-FLOW_ECO_INPUTS = flow/config.mk flow/eco_spares.tcl flow/eco_hold.tcl scripts/eco_cones.py scripts/gds_fixed_dates.py \
-    constraints/cps_splitter.sdc constraints/cps_splitter_flow.sdc constraints/cps_splitter_func.sdc
+FLOW_ECO_INPUTS = flow/config.mk flow/eco_spares.tcl flow/eco_hold.tcl flow/block_diodes.tcl scripts/eco_cones.py \
+    scripts/gds_fixed_dates.py constraints/cps_splitter.sdc constraints/cps_splitter_flow.sdc \
+    constraints/cps_splitter_func.sdc
 FLOW_ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)

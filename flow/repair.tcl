@@ -303,6 +303,11 @@ foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s
     replace_cell [$inst getName] $larger
 }
 
+# An SRAM pin or SRAM-driven input whose net the repair gave a new driver, or whose diode the repair left on
+# another net, gets a diode beside it (flow/block_diodes.tcl), legalized below with the other new cells.
+source [file join [file dirname [info script]] block_diodes.tcl]
+cps_block_diodes_place repair_diode 0
+
 # Only new and resized cells move in legalisation, so the rest of the routing stays valid.
 set changed {}
 set locked {}
@@ -321,6 +326,10 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+if {[cps_block_diodes_check 0]} {
+    cps_block_diodes_place repair_diode 1
+}
+cps_block_diodes_check 1
 
 # nets of every cell that is new, resized or moved lose their wires
 set touched [dict create]
