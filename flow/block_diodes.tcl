@@ -95,6 +95,24 @@ proc cps_block_diode_unprotected {block} {
     return $unprotected
 }
 
+# the smallest placement blockage that holds an SRAM's box, or the box itself
+proc cps_block_diode_halo {block box} {
+    set halo $box
+    set best ""
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {[$area xMin] <= [$box xMin] && [$area yMin] <= [$box yMin] && [$area xMax] >= [$box xMax]
+            && [$area yMax] >= [$box yMax]} {
+            set size [expr {double([$area xMax] - [$area xMin]) * ([$area yMax] - [$area yMin])}]
+            if {$best eq "" || $size < $best} {
+                set best $size
+                set halo $area
+            }
+        }
+    }
+    return $halo
+}
+
 # A new diode starts beside its pin, outside the SRAM's halo when the pin is on an SRAM's edge, and the detailed
 # placement takes it to the nearest free site. With legalize set, every other cell is held where it is while that
 # runs; without, the caller legalizes. Returns the new instances.
@@ -104,7 +122,7 @@ proc cps_block_diodes_place {prefix legalize} {
     if {$master eq "NULL"} {
         utl::error FLW 993 "the kit has no $::cps_block_diode_master"
     }
-    set clearance [ord::microns_to_dbu [expr {[lindex $::env(MACRO_PLACE_HALO) 1] + 1.0}]]
+    set margin [ord::microns_to_dbu 1.0]
     set width [$master getWidth]
     set height [$master getHeight]
     set core [$block getCoreArea]
@@ -115,13 +133,16 @@ proc cps_block_diodes_place {prefix legalize} {
         set inst [$target getInst]
         if {[[$inst getMaster] isBlock]} {
             set box [$inst getBBox]
+            # the halo: the placement blockage that holds the SRAM (flow/macros.tcl), whose size the flow's later
+            # stages no longer see in MACRO_PLACE_HALO
+            set halo [cps_block_diode_halo $block $box]
             set sides [list [list [expr {$y - [$box yMin]}] south] [list [expr {[$box yMax] - $y}] north] \
                 [list [expr {$x - [$box xMin]}] west] [list [expr {[$box xMax] - $x}] east]]
             switch [lindex [lsort -integer -index 0 $sides] 0 1] {
-                south { set y [expr {[$box yMin] - $clearance - $height}] }
-                north { set y [expr {[$box yMax] + $clearance}] }
-                west { set x [expr {[$box xMin] - $clearance - $width}] }
-                east { set x [expr {[$box xMax] + $clearance}] }
+                south { set y [expr {[$halo yMin] - $margin - $height}] }
+                north { set y [expr {[$halo yMax] + $margin}] }
+                west { set x [expr {[$halo xMin] - $margin - $width}] }
+                east { set x [expr {[$halo xMax] + $margin}] }
             }
         }
         set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
