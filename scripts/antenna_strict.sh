@@ -14,6 +14,8 @@ deck=$deck_dir/antenna.drc
 [ -f "$deck" ] || fail "the kit's deck $deck is missing"
 [ -f "$gds" ] || fail "no GDS at $gds"
 mkdir -p "$out" || fail "cannot make $out"
+# KLayout reads a relative report path from the layout's folder
+out=$(realpath "$out")
 for pattern in 'area(d) > 0.16 ? 1 : 0' '{ var =>' 'area(#{var})'; do
     [ "$(grep -cF "$pattern" "$deck")" = 1 ] || fail "the kit's deck does not hold '$pattern' exactly once"
 done
