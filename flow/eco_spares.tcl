@@ -112,18 +112,20 @@ dict for {master insts} $free {
 # the free spare of a master nearest to (x, y), taken, or another size of its function where none is left
 # With clusters named, a spare elsewhere counts 400 um further, and a cone cell takes any size of its function, so
 # the cones stay in their block while it holds a spare of the function: another size counts 40 um further, and for
-# an inverter a nand2 whose inputs are joined 60 um further.
-proc take_spare {master x y {clusters {}}} {
+# an inverter a nand2 whose inputs are joined 60 um further. A gate of the wait that asks for a stronger size
+# (strong) counts another size 2,000 um further, so that it takes the stronger spare wherever the block holds one.
+proc take_spare {master x y {clusters {}} {strong 0}} {
     global free
     set function [regsub {_[0-9]+$} $master {}]
     set any_size [expr {[llength $clusters] || ![dict exists $free $master] || ![llength [dict get $free $master]]}]
+    set other_size [expr {$strong ? 2000 : 40}]
     set best {}
     dict for {candidate insts} $free {
         set candidate_function [regsub {_[0-9]+$} $candidate {}]
         if {$candidate eq $master} {
             set extra 0
         } elseif {$any_size && $candidate_function eq $function} {
-            set extra 40
+            set extra $other_size
         } elseif {[llength $clusters] && $function eq "sg13g2_inv" && $candidate_function eq "sg13g2_nand2"} {
             set extra 60
         } else {
@@ -477,13 +479,16 @@ foreach entry $order {
     # the place again, now that the cells before this one sit on their spares
     lassign [cell_place [lindex $entry 1]] x y
 
-    # a gate of the wait takes a stronger spare of its function where one is free
+    # A gate of the wait takes a stronger spare of its function where the block holds one free, before a weaker size
+    # nearer, since the wait's gates drive the trunks to the entry gates.
+    set strong 0
     if {[dict exists $critical $name] && [dict get $critical $name] <= 2 && [dict exists $stronger $master] && [dict exists $free [dict get $stronger $master]]
         && [llength [dict get $free [dict get $stronger $master]]]} {
         set master [dict get $stronger $master]
+        set strong 1
         utl::info FLW 987 "$name computes the wait and takes a spare $master"
     }
-    set inst [take_spare $master $x $y {counters compare}]
+    set inst [take_spare $master $x $y {counters compare} $strong]
     set is_cone($inst) 1
     dict set assigned $name 1
     set offset [distance_xy {*}[center $inst] $x $y]
