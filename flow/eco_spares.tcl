@@ -113,7 +113,8 @@ dict for {master insts} $free {
 # With clusters named, a spare elsewhere counts 400 um further, and a cone cell takes any size of its function, so
 # the cones stay in their block while it holds a spare of the function: another size counts 40 um further, and for
 # an inverter a nand2 whose inputs are joined 60 um further. A gate of the wait that asks for a stronger size
-# (strong) counts another size 2,000 um further, so that it takes the stronger spare wherever the block holds one.
+# (strong) counts another size, or a nand2, 2,000 um further, so that it takes the stronger spare wherever the block
+# holds one.
 proc take_spare {master x y {clusters {}} {strong 0}} {
     global free
     set function [regsub {_[0-9]+$} $master {}]
@@ -127,7 +128,7 @@ proc take_spare {master x y {clusters {}} {strong 0}} {
         } elseif {$any_size && $candidate_function eq $function} {
             set extra $other_size
         } elseif {[llength $clusters] && $function eq "sg13g2_inv" && $candidate_function eq "sg13g2_nand2"} {
-            set extra 60
+            set extra [expr {$strong ? 2000 : 60}]
         } else {
             continue
         }
