@@ -112,23 +112,20 @@ dict for {master insts} $free {
 # the free spare of a master nearest to (x, y), taken, or another size of its function where none is left
 # With clusters named, a spare elsewhere counts 400 um further, and a cone cell takes any size of its function, so
 # the cones stay in their block while it holds a spare of the function: another size counts 40 um further, and for
-# an inverter a nand2 whose inputs are joined 60 um further. A gate of the wait that asks for a stronger size
-# (strong) counts another size, or a nand2, 2,000 um further, so that it takes the stronger spare wherever the block
-# holds one.
-proc take_spare {master x y {clusters {}} {strong 0}} {
+# an inverter a nand2 whose inputs are joined 60 um further.
+proc take_spare {master x y {clusters {}}} {
     global free
     set function [regsub {_[0-9]+$} $master {}]
     set any_size [expr {[llength $clusters] || ![dict exists $free $master] || ![llength [dict get $free $master]]}]
-    set other_size [expr {$strong ? 2000 : 40}]
     set best {}
     dict for {candidate insts} $free {
         set candidate_function [regsub {_[0-9]+$} $candidate {}]
         if {$candidate eq $master} {
             set extra 0
         } elseif {$any_size && $candidate_function eq $function} {
-            set extra $other_size
+            set extra 40
         } elseif {[llength $clusters] && $function eq "sg13g2_inv" && $candidate_function eq "sg13g2_nand2"} {
-            set extra [expr {$strong ? 2000 : 60}]
+            set extra 60
         } else {
             continue
         }
@@ -480,16 +477,13 @@ foreach entry $order {
     # the place again, now that the cells before this one sit on their spares
     lassign [cell_place [lindex $entry 1]] x y
 
-    # A gate of the wait takes a stronger spare of its function where the block holds one free, before a weaker size
-    # nearer, since the wait's gates drive the trunks to the entry gates.
-    set strong 0
+    # a gate of the wait takes a stronger spare of its function where one is free
     if {[dict exists $critical $name] && [dict get $critical $name] <= 2 && [dict exists $stronger $master] && [dict exists $free [dict get $stronger $master]]
         && [llength [dict get $free [dict get $stronger $master]]]} {
         set master [dict get $stronger $master]
-        set strong 1
         utl::info FLW 987 "$name computes the wait and takes a spare $master"
     }
-    set inst [take_spare $master $x $y {counters compare} $strong]
+    set inst [take_spare $master $x $y {counters compare}]
     set is_cone($inst) 1
     dict set assigned $name 1
     set offset [distance_xy {*}[center $inst] $x $y]
@@ -505,6 +499,94 @@ foreach entry $order {
     }
     set cell_spare($name) $inst
 }
+# A gate of the wait that asked for a stronger size and took a weaker stand-in then takes the stronger spare of the
+# block nearest to it: a free one, whose tie the weaker spare takes over, or one that a cone cell outside the wait
+# holds, which takes the weaker spare in exchange. The rest of the cones keep their spares.
+proc spare_nets {inst} {
+    set result [dict create]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        dict set result [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+    return $result
+}
+proc place_cell {inst cell} {
+    global nets
+    lassign $cell name master pins
+    foreach {pin key} $pins {
+        rewire [$inst findITerm $pin] [dict get $nets $key]
+    }
+    if {[string match sg13g2_inv_* $master] && [string match sg13g2_nand2_* [[$inst getMaster] getName]]} {
+        rewire [$inst findITerm B] [dict get $nets [dict get $pins A]]
+    }
+}
+set cell_of [dict create]
+foreach cell $cone_cells {
+    dict set cell_of [lindex $cell 0] $cell
+}
+foreach cell $cone_cells {
+    lassign $cell name master pins
+    if {![dict exists $critical $name] || [dict get $critical $name] > 2 || ![dict exists $stronger $master]} continue
+    set want [dict get $stronger $master]
+    set have $cell_spare($name)
+    set have_master [[$have getMaster] getName]
+    if {$have_master eq $want} continue
+    lassign [center $have] x y
+    set best {}
+    if {[dict exists $free $want]} {
+        foreach inst [dict get $free $want] {
+            if {[[odb::dbStringProperty_find $inst spare] getValue] ni {counters compare}} continue
+            set cost [distance_xy {*}[center $inst] $x $y]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $inst ""]
+            }
+        }
+    }
+    foreach other [array names cell_spare] {
+        if {[dict exists $critical $other] || [[$cell_spare($other) getMaster] getName] ne $want} continue
+        set other_master [lindex [dict get $cell_of $other] 1]
+        # the other cell must be able to take the weaker spare: same function, or an inverter on a nand2
+        if {[regsub {_[0-9]+$} $other_master {}] ne [regsub {_[0-9]+$} $have_master {}]
+            && !([string match sg13g2_inv_* $other_master] && [string match sg13g2_nand2_* $have_master])} continue
+        set cost [distance_xy {*}[center $cell_spare($other)] $x $y]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $cell_spare($other) $other]
+        }
+    }
+    if {$best eq ""} continue
+    lassign $best cost strong other
+    if {$other eq ""} {
+        # the free stronger spare's tie goes to the weaker spare's inputs, whose output is left open
+        set tie [dict get [spare_nets $strong] A]
+        dict set free $want [lsearch -all -inline -not -exact [dict get $free $want] $strong]
+        $strong setDoNotTouch 0
+        place_cell $strong $cell
+        foreach iterm [$have getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            if {[$iterm isInputSignal]} {
+                rewire $iterm $tie
+            } elseif {[$iterm getNet] ne "NULL"} {
+                touch [$iterm getNet]
+                $iterm disconnect
+            }
+        }
+        dict lappend free $have_master $have
+        set used_spares [lsearch -all -inline -not -exact $used_spares $have]
+        lappend used_spares $strong
+        unset is_cone($have)
+        set is_cone($strong) 1
+        utl::info FLW 998 "$name takes free spare [$strong getName] ($want) for [$have getName],\
+            [um $cost] um away"
+    } else {
+        place_cell $strong $cell
+        place_cell $have [dict get $cell_of $other]
+        set cell_spare($other) $have
+        utl::info FLW 998 "$name takes spare [$strong getName] ($want) from $other, which takes\
+            [$have getName], [um $cost] um away"
+    }
+    set cell_spare($name) $strong
+}
+
 foreach register $cone_registers {
     lassign $register name master d_key group
     rewire [$register_spare($name) findITerm D] [dict get $nets $d_key]

@@ -221,7 +221,7 @@ flow-eco: flow-eco-synth $(if $(filter $(FLOW_ECO_BASE_WORK),$(FLOW_WORK)),flow-
 	        --only parasitics --out $(FLOW_ECO_EXTRACTION) || exit 1; \
 	    $(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold \
 	        ECO_ODB=$(abspath $(FLOW_ECO_EDIT_RESULTS)/6_final.odb) \
-	        ECO_PARASITICS=$(abspath $(FLOW_ECO_EXTRACTION))/parasitics ECO_HOLD_MARGIN=0.02 \
+	        ECO_PARASITICS=$(abspath $(FLOW_ECO_EXTRACTION))/parasitics ECO_HOLD_MARGIN=0.02 ECO_SETUP_MARGIN=0.05 \
 	        ECO_HOLD_SDC=$(CURDIR)/constraints/cps_splitter_func.sdc || exit 1; \
 	    [ -f $(FLOW_ECO_RESULTS)/6_1_fill.odb ] || { echo "flow: the ECO's hold repair wrote no database"; exit 1; }; \
 	    cp $(FLOW_ECO_BASE_RESULTS)/6_final.sdc $(FLOW_ECO_RESULTS)/6_1_fill.sdc; \
