@@ -47,8 +47,8 @@ set touched [dict create]
 # setup
 # A cell of the ECO on a path that misses setup (or keeps less than ECO_SETUP_MARGIN), whose output edge is slower
 # than 0.35 ns on the extracted wires and 1.5 times its input's, hands all its loads to the nearest free spare buffer
-# within 80 um, so that it drives only that buffer. The cones' gates are the block's small sizes, and their wires between the block's rows
-# run long.
+# within 80 um, so that it drives only that buffer. The cones' gates are the block's small sizes, and their wires
+# between the block's rows run long.
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set buffers {}
 foreach inst [$block getInsts] {
