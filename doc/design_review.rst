@@ -7,7 +7,8 @@ T4 come from the plan of release 1.1, spare cells in the base and the ECO as a c
 faults before it was filed, and row T5 from the runs of that plan (run records 14 and 15). Rows C1 to C5 come from the
 plan of release 1.2, the main clock tree rebuilt, which was read for faults before it was filed, and rows C6 to C8 from
 the review of release 1.1 that came with it. Rows D1 to D6 come from findings against release 1.2: the reset crossing
-between the clock domains and the loop slack figure. Rows D7 to D11 come from runs 19 to 21, which built the mend. Each row gives the failing case, its severity, the fix now in the
+between the clock domains and the loop slack figure. Rows D7 to D11 come from runs 19 to 21, which built the mend, and
+row D12 from a strict antenna check of run 21's GDS. Each row gives the failing case, its severity, the fix now in the
 specification and the bench run or flow run that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
@@ -312,3 +313,15 @@ specification and the bench run or flow run that covers it. Bench runs are named
      - The record keeps its own name. A driver still over its capacitance limit takes its next size. A clock gate
        whose enable still misses gets two buffers ahead of its clock pin before the hold repair.
      - the repair's log (FLW-0970, FLW-0925, FLW-0926); the electrical and slack checks of both revisions
+   * - D12
+     - Two SRAM address nets broke the kit's antenna rule in the GDS: ``u_queue_b.u_low.u_macro/A_ADDR[7]`` at 237 on
+       Metal3 and ``u_queue_a.u_high.u_macro/A_ADDR[6]`` at 226 on Metal4, against 200. The rule counts a driver or
+       diode only from the metal that joins it, and the SRAM's own wire behind an input pin takes up to 41% of the
+       limit (82.4 on the two-port macro's ``A_ADDR[7]``, the kit's LEF). ``check_antennas``, in the flow and in
+       sign-off's antenna check, passed both nets.
+     - high
+     - Before global routing each SRAM input, and each cell input that an SRAM output drives, gets a diode within
+       35 um unless its net's driver already stands that near (``flow/block_diodes.tcl``); the post-route repair
+       adds one where its changes left a pin without, and the ECO stages fail on such a pin.
+     - own checks ``antenna_base`` and ``antenna_eco`` (``scripts/antenna_strict.sh``, the kit's deck made strict, on
+       each revision's GDS); the FLW-0992 lines of global route and the repair

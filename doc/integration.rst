@@ -146,6 +146,13 @@ empty. It takes the parasitics of the last whole sign-off run, and stops unless 
      - each mode's constraints as read against the built clock tree, with the port budgets' reference registers
        resolved
 
+The abstract carries no antenna values (no ``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA`` on its pins), so the chip's
+``check_antennas`` cannot judge a net that crosses the block's edge, and the kit's rule counts a driver only from the
+metal that joins it. The chip should put a diode beside each of the block's input pins and beside each gate that a
+block output drives, as the block does at its own SRAMs, and judge its GDS with the block's layout merged in. The
+block's GDS itself, with the SRAMs' layouts, passes the kit's antenna deck made strict (``scripts/antenna_strict.sh``,
+run 22).
+
 Each timing model is written in an OpenROAD session that holds only its own corner, so that every model keeps its own
 corner's clock-to-output. The models are written without a driving cell on ``clk`` and
 ``clk_ring``, since the model would otherwise count that cell into every arc. The chip times its own clock driver
@@ -359,9 +366,10 @@ shares every base layer with the base and differs only in metal. The chip takes 
   ``u_issue_b.used_blocks``. These 14 registers are spare scan flops of the base, which keep their spare names in the
   layout. Equivalence matches them to the RTL's registers by function.
 * Scan: the spare flops are in the base's chains already, so both revisions have the same nine chains: 758, 753, 752,
-  751, 771, 755, 750 and 749 flops on ``clk``, and 109 on ``clk_ring`` (run 21).
+  751, 771, 755, 750 and 749 flops on ``clk``, and 109 on ``clk_ring`` (runs 21 and 22).
 * Timing: each revision has its own views in ``build/views/base`` and ``build/views/eco``. Release 1.2's views
   replace release 1.1's, since the rebuilt clock tree changes every clock arrival (mean register arrival 1.95 ns at
   the slow corner in run 18, against 2.70 ns in run 16) and the clock pins' load on ``clk``. Run 21's views (mean
-  arrival 1.89 ns) replace them again, since the mend changes the netlist.
+  arrival 1.89 ns) replace them again, since the mend changes the netlist, and run 22's (mean arrival 1.89 ns) replace
+  those, since the diodes at the SRAMs change their nets.
 

@@ -207,7 +207,7 @@ fill shot of its pass leaves and the status bit is set. Only ``rst_n`` ends it, 
 The issue pipeline model checks the waiting rule at its own size, where a character takes its last block with its last
 fill shot. It cannot show that six free blocks are not enough, which ``test=eco_seven_free`` shows at full size.
 
-Sign-off's mutant run on the ECO copy catches 28 of 30 mutants and 17 of 20 in control logic (run 21), against bars of
+Sign-off's mutant run on the ECO copy catches 28 of 30 mutants and 17 of 20 in control logic (runs 21 and 22), against bars of
 26 and 14. ``test=eco_free_map`` catches mutant 30, a stuck bit of the link of block 37 in pass A, which needs block 37
 linked to a block whose bit 3 is set. Mutant 20 is the base's survivor, the capture enable of
 ``u_config_ring.command_frame`` (above). The other four that stay change nothing that the ports or the status register

@@ -60,3 +60,10 @@ R18,ee8e6c2 (run 18's databases),make release: signoff run --release on both; ba
 21,63fc242 to f1909e6 (clean clone; repair again at f1909e6),make signoff: base SIGNOFF PASS; every own check of the base passes,0.076,0,0.020,0,0,843411,0.737 (routed); 0.552 (global route),20_frozen_outline.rst
 21-eco,b1bd65e (run 21's base stages),ECO as a change of metal only: SIGNOFF PASS; every own check passes (counter flops in the counters' block; a spare buffer for the intake entry gate's far load),0.014,0,0.025,0,0,843411,0.176,20_frozen_outline.rst
 R21,b1bd65e (run 21's databases),signoff run --release on each revision in a run of its own: base and ECO SIGNOFF PASS,,,,,,,,20_frozen_outline.rst
+22,290f366 to 0f335e7 (clean clone; stages through the tree at 290f366 with the same inputs),make signoff: base SIGNOFF PASS; every own check of the base passes; strict antenna check: no marker on either revision; 1153 diodes at the SRAMs,0.074,0,0.028,0,0,850730,0.768 (routed); 0.588 (global route),22_block_diodes.rst
+22-eco-1,0f335e7 (run 22's base stages),ECO of 0f335e7 in run 22's make signoff: SIGNOFF FAIL on setup (shot_ready); four gates of the wait on weaker spares,-0.412,,0.028,0,0,,-0.104,22_block_diodes.rst
+22-eco-2,ea47fc6 (a copy of run 22's base stages),ECO trial: stronger spares at assignment; read on the ECO stage's extraction only,-0.170,-0.613,0.028,,,,,22_block_diodes.rst
+22-eco-3,ea47fc6 with every gate of the wait (a copy of run 22's base stages),ECO trial: stronger spares for every gate of the wait; read on the ECO stage's extraction only,-0.393,,0.028,,,,,22_block_diodes.rst
+22-eco-4,0f335e7 with the exchange (a copy of run 22's base stages),ECO trial: stronger spares by exchange after placement; read on the ECO stage's extraction only,-0.047,-0.089,0.028,,,,,22_block_diodes.rst
+22-eco,dcd45a3 (a copy of run 22's base stages),ECO as a change of metal only: SIGNOFF PASS; every own check passes (exchange of stronger spares; setup mend with three spare buffers),0.024,0,0.028,0,0,850730,0.213,22_block_diodes.rst
+R22,0f335e7 (run 22's base database),signoff run --release on the base: SIGNOFF PASS; not run on the ECO revision,,,,,,,,22_block_diodes.rst
